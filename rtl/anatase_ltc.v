@@ -1,7 +1,7 @@
 // Anatase-LTC top level
 
 module anatase_ltc #(
-    parameter RULE_ENGINES = 12
+    parameter RULE_ENGINES = 8
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

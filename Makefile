@@ -1,0 +1,118 @@
+# Anatase-LTC build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        := $(PROJECT_ROOT)/build/flow
+ORFS_WORK    := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/anatase_ltc/base
+SCRATCH      := /var/cache/anatase_ltc/work_flow
+
+NUM_CORES    ?= 6
+RULE_ENGINES ?= 8
+RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+OPENROAD     ?= openroad
+
+# The platform sets DONT_USE_CELLS itself, so the list is passed on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	PROJECT_ROOT=$(PROJECT_ROOT) RULE_ENGINES=$(RULE_ENGINES) RTL_FILES="$(RTL_FILES)" \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
+	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(NUM_CORES) \
+	$(OPENROAD) -no_init -no_splash -exit
+
+FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
+
+.PHONY: synth floorplan pdn scan gpl stitch place flow-report \
+	check-floorplan check-floorplan-fails flow-check ci clean-flow
+
+# Synthesis
+$(ORFS_RESULTS)/1_synth.odb: $(RTL_FILES) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/synth.tcl
+	mkdir -p $(BUILD)
+	$(ORFS) synth
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+	@grep -A4 "design hierarchy" $(ORFS_WORK)/reports/asap7/anatase_ltc/base/synth_stat.txt | tail -1
+
+# Floorplan, grid and scan flops
+$(BUILD)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(PROJECT_ROOT)/flow/floorplan.tcl \
+		$(PROJECT_ROOT)/flow/pins.tcl $(FLOW_COMMON)
+	$(STAGE) $(PROJECT_ROOT)/flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(PROJECT_ROOT)/flow/pdn.tcl
+	$(STAGE) $(PROJECT_ROOT)/flow/pdn.tcl 2>&1 | tee $(BUILD)/2_2_pdn.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pdn.odb $(PROJECT_ROOT)/flow/scan.tcl
+	$(STAGE) $(PROJECT_ROOT)/flow/scan.tcl 2>&1 | tee $(BUILD)/2_3_scan.log; exit $${PIPESTATUS[0]}
+
+# Placement, stitching and repair
+$(BUILD)/3_1_gpl.odb: $(BUILD)/2_3_scan.odb $(PROJECT_ROOT)/flow/global_place.tcl \
+		$(PROJECT_ROOT)/flow/pins.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+	$(STAGE) $(PROJECT_ROOT)/flow/global_place.tcl 2>&1 | tee $(BUILD)/3_1_gpl.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_gpl.odb $(PROJECT_ROOT)/flow/stitch.tcl
+	$(STAGE) $(PROJECT_ROOT)/flow/stitch.tcl 2>&1 | tee $(BUILD)/3_2_stitch.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb $(PROJECT_ROOT)/flow/detail_place.tcl \
+		$(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+	$(STAGE) $(PROJECT_ROOT)/flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_3_place.log; exit $${PIPESTATUS[0]}
+
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+scan: $(BUILD)/2_3_scan.odb
+gpl: $(BUILD)/3_1_gpl.odb
+stitch: $(BUILD)/3_2_stitch.odb
+place: $(BUILD)/3_3_place.odb
+
+# Timing of both modes at the slow corner
+flow-report: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
+	for mode in func shift; do \
+		MODE=$$mode $(STAGE) $(PROJECT_ROOT)/flow/report.tcl 2>&1 | tee $(BUILD)/3_4_report_$$mode.log; \
+		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Floorplan check, on the placed database and on a broken copy
+check-floorplan: $(BUILD)/3_3_place.odb
+	$(PROJECT_ROOT)/scripts/check_floorplan.sh $(BUILD)/3_3_place.odb
+
+check-floorplan-fails: $(BUILD)/3_3_place.odb
+	$(PROJECT_ROOT)/scripts/check_floorplan.sh --expect-failure $(BUILD)/3_3_place.odb
+
+flow-check: check-floorplan check-floorplan-fails
+
+# Sign-off runs, each in its own folder
+SIGNOFF_CONFIG := signoff/anatase_ltc.toml
+SIGNOFF_OUT    := $(PROJECT_ROOT)/build/signoff
+SIGNOFF_CORES  ?= 6
+
+.PHONY: bench mutants early ci ci-sources ci-flow
+
+bench:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mutants
+
+early: $(BUILD)/3_3_place.odb
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: the source checks run beside the flow
+ci-sources: bench
+
+ci-flow: early flow-check
+
+ci:
+	$(MAKE) --no-print-directory ci-sources > $(PROJECT_ROOT)/build/ci-sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$sources; status=$$?; \
+	cat $(PROJECT_ROOT)/build/ci-sources.log; \
+	echo "ci: flow exit $$flow, source checks exit $$status"; \
+	test $$flow -eq 0 -a $$status -eq 0
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,143 @@
+# Scan stitching
+
+set stage_input $::env(BUILD)/3_1_gpl.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Return the clock port behind a net, through clock gates, buffers and inverters.
+proc clock_port {net} {
+    global clock_ports
+    set start $net
+    if {[dict exists $clock_ports $start]} {
+        return [dict get $clock_ports $start]
+    }
+    set port ""
+    while {$net ne "NULL"} {
+        set input [lsearch -inline -exact -not [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : ""}}] ""]
+        if {$input ne ""} {
+            set port $input
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    dict set clock_ports $start $port
+    return $port
+}
+set clock_ports {}
+
+# Sort the scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {$port eq ""} {
+        error "scan: no clock port found for [$inst getName]"
+    }
+    dict lappend domains $port $inst
+}
+dict for {port flops} $domains {
+    puts "scan: [llength $flops] flops on $port"
+}
+
+# Chains of each clock, by scan_in index
+set plan {core_clk {0 1 2 3 4 5 6 7 8 9 10 11} rxa_clk {12 13} rxb_clk {14 15} apb_clk {16}}
+if {[lsort [dict keys $domains]] ne [lsort [dict keys $plan]]} {
+    error "scan: flops are clocked by [dict keys $domains], the chains by [dict keys $plan]"
+}
+
+# Order a stripe of flops up its west half and down its east half, so that a chain starts and ends at the south pins.
+proc stripe_order {flops} {
+    set located [lmap inst $flops {list $inst {*}[$inst getLocation]}]
+    set by_x [lsort -integer -index 1 $located]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+    return [lmap entry [concat $west $east] {lindex $entry 0}]
+}
+
+set stitched 0
+dict for {port chains} $plan {
+    set located [lmap inst [dict get $domains $port] {list $inst [lindex [$inst getLocation] 0]}]
+    set flops [lmap entry [lsort -integer -index 1 $located] {lindex $entry 0}]
+    set count [llength $chains]
+    set total [llength $flops]
+
+    for {set part 0} {$part < $count} {incr part} {
+        set chain [lindex $chains $part]
+        set first [expr {$part * $total / $count}]
+        set last [expr {($part + 1) * $total / $count - 1}]
+        set order [stripe_order [lrange $flops $first $last]]
+
+        # Keep a synchronizer's first stage off the chain's end
+        set end [expr {[llength $order] - 1}]
+        while {[string match *sync_stage1* [[lindex $order $end] getName]]} {
+            incr end -1
+        }
+        set tail [lindex $order $end]
+        set order [concat [lreplace $order $end $end] [list $tail]]
+
+        # Scan in, flop to flop, scan out
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        set previous [$input getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $input connect $previous
+        }
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        set output [$block findBTerm "scan_out\[$chain\]"]
+        set old [$output getNet]
+        $output disconnect
+        $output connect $previous
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            foreach iterm [$old getITerms] {
+                if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            if {[llength [$old getITerms]] == 0} {
+                odb::dbNet_destroy $old
+            }
+        }
+        puts "scan: chain $chain on $port has [llength $order] flops, ends at [$tail getName]"
+        incr stitched [llength $order]
+    }
+}
+
+# Every scan flop must be on a chain
+set total 0
+dict for {port flops} $domains {
+    incr total [llength $flops]
+}
+if {$stitched != $total} {
+    error "scan: stitched $stitched of $total scan flops"
+}
+
+write_db $build/3_2_stitch.odb

@@ -1,0 +1,86 @@
+// APB slave interface
+
+module ltc_apb_if (
+    input  wire        apb_clk,
+    input  wire        apb_reset,
+    input  wire        core_reset,
+    input  wire        apb_psel,
+    input  wire        apb_penable,
+    input  wire        apb_pwrite,
+    input  wire [15:0] apb_paddr,
+    input  wire [31:0] apb_pwdata,
+    output reg  [31:0] apb_prdata,
+    output reg         apb_pready,
+    output reg         apb_pslverr,
+    output reg         request,
+    output reg         request_write,
+    output wire [15:0] request_address,
+    output reg  [31:0] request_wdata,
+    input  wire        ack,
+    input  wire [31:0] rdata,
+    input  wire        error
+);
+
+    // Synchronize the core handshake and reset
+    wire ack_sync;
+    wire core_down;
+
+    ltc_sync u_ack_sync (
+        .clk (apb_clk),
+        .d   (ack),
+        .q   (ack_sync)
+    );
+
+    ltc_sync u_core_reset_sync (
+        .clk (apb_clk),
+        .d   (core_reset),
+        .q   (core_down)
+    );
+
+    // Transfer phases
+    wire setup = apb_psel & ~apb_penable;
+    wire access = apb_psel & apb_penable & ~apb_pready;
+
+    // Refuse while the core is in reset. A refusal seen in the setup phase
+    // completes the transfer in its first access cycle.
+    wire refuse = (setup | access) & core_down;
+    wire answer = access & request & ack_sync & ~core_down;
+    wire launch = access & ~request & ~ack_sync & ~core_down;
+
+    // Complete transfers and drive the request level
+    always @(posedge apb_clk) begin
+        if (apb_reset) begin
+            request <= 1'b0;
+            apb_pready <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata <= 32'd0;
+        end else begin
+            apb_pready <= refuse | answer;
+            apb_pslverr <= refuse | (answer & error);
+            apb_prdata <= answer ? rdata : 32'd0;
+            if (refuse | answer)
+                request <= 1'b0;
+            else if (launch)
+                request <= 1'b1;
+        end
+    end
+
+    // Hold the access for the core
+    reg [15:2] address;
+
+    // Byte offset bits are ignored
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] byte_offset = apb_paddr[1:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge apb_clk) begin
+        if (launch) begin
+            request_write <= apb_pwrite;
+            address <= apb_paddr[15:2];
+            request_wdata <= apb_pwdata;
+        end
+    end
+
+    assign request_address = {address, 2'b00};
+
+endmodule
