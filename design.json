@@ -77,6 +77,7 @@
       "tb/anatase_ltc_tb.sv"
     ],
     "inc": [
+      ".",
       "tb",
       "tests/cases"
     ],
@@ -85,17 +86,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation +saturate",
       "+test=reset_core",
       "+test=reset_rxa",
       "+test=reset_rxb",
       "+test=reset_apb",
-      "+test=equalization",
-      "+test=cross_lane",
-      "+test=timeouts",
-      "+test=history",
-      "+test=backpressure",
-      "+test=skp"
+      "+test=equalization +apb_ns=4",
+      "+test=cross_lane +apb_ns=4",
+      "+test=timeouts +apb_ns=4",
+      "+test=history +apb_ns=4",
+      "+test=backpressure +apb_ns=4",
+      "+test=skp +apb_ns=4"
     ]
   },
   "spec": "doc/specification.rst",

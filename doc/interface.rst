@@ -152,13 +152,13 @@ the core clock and back. ``apb_pslverr`` is 1 with ``apb_pready`` when the
 transfer is refused:
 
 * the address is not mapped, or is a write to a read-only register;
-* the core is in reset (the transfer ends in its first access cycle with
-  ``apb_prdata`` 0);
 * a rule descriptor is written while either direction is armed, flushing or
   closing.
 
-A refused write changes nothing. A refused read returns 0. While the APB
-domain is in reset ``apb_pready`` is 0.
+A refused write changes nothing. A refused read returns 0. While the core is
+in reset, a transfer waits with ``apb_pready`` 0 and is carried out once the
+core has left reset, so the first transfer after a core reset completes
+normally. While the APB domain is in reset ``apb_pready`` is 0.
 
 Registers
 ---------
@@ -385,8 +385,8 @@ Resets
    * - ``core_rst_n``
      - words discarded; both directions come up disarmed
      - ``evt_valid`` 0; pending events and the queue are lost
-     - refused with ``apb_pslverr``; every register returns to its reset
-       value
+     - transfers wait until the core has left reset; every register
+       returns to its reset value
    * - ``rxa_rst_n`` or ``rxb_rst_n``
      - that direction's words discarded; its partial blocks dropped; its
        overflow counters cleared

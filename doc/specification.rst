@@ -480,6 +480,16 @@ the second set waits at most 5 cycles for its window, which gives 14. When
 the other direction's summary goes first, it gives 15. The bench prints the
 worst latency it measures as ``FIGURE event_latency_cycles``.
 
+The bound holds while a lane's sets come no faster than its rule lane takes
+them, that is four-word sets with at most one short SKP set between two of
+them. A burst of short sets, such as SKP sets back to back, or a block cut
+short by the next block start and followed by a short SKP, queues in the
+rule lane. Each further set of the burst waits four more cycles, and a set
+that finds the queue full is dropped and counted. A transmitter schedules
+SKP sets 370 to 375 blocks apart, so such bursts come mainly from malformed
+traffic. The bench measures them separately as ``FIGURE
+burst_latency_cycles``.
+
 History bank
 ~~~~~~~~~~~~
 
@@ -585,8 +595,7 @@ Reset of one domain alone
        pointers. History SRAM contents are kept but unreachable, because
        the pointers restart at entry 0.
      - the receive write sides stop storing and hold their pointers at 0;
-       APB transfers end at once with ``apb_pslverr`` high; ``evt_valid``
-       is 0
+       APB transfers wait until the core has left reset; ``evt_valid`` is 0
    * - ``rxa_rst_n`` (likewise ``rxb_rst_n``)
      - direction A's FIFO write sides and overflow counters
      - the core holds direction A's FIFO read pointers at 0 and its decoders

@@ -48,39 +48,45 @@ module anatase_ltc #(
     wire core_reset;
     wire core_gate_force;
     wire rxa_reset;
+    wire rxa_reset_early;
     wire rxb_reset;
+    wire rxb_reset_early;
     wire apb_reset;
 
     ltc_reset_sync u_core_reset (
-        .clk        (core_clk),
-        .rst_n      (core_rst_n),
-        .scan_mode  (scan_mode),
-        .reset      (core_reset),
-        .gate_force (core_gate_force)
+        .clk         (core_clk),
+        .rst_n       (core_rst_n),
+        .scan_mode   (scan_mode),
+        .reset       (core_reset),
+        .reset_early (),
+        .gate_force  (core_gate_force)
     );
 
     ltc_reset_sync u_rxa_reset (
-        .clk        (rxa_clk),
-        .rst_n      (rxa_rst_n),
-        .scan_mode  (scan_mode),
-        .reset      (rxa_reset),
-        .gate_force ()
+        .clk         (rxa_clk),
+        .rst_n       (rxa_rst_n),
+        .scan_mode   (scan_mode),
+        .reset       (rxa_reset),
+        .reset_early (rxa_reset_early),
+        .gate_force  ()
     );
 
     ltc_reset_sync u_rxb_reset (
-        .clk        (rxb_clk),
-        .rst_n      (rxb_rst_n),
-        .scan_mode  (scan_mode),
-        .reset      (rxb_reset),
-        .gate_force ()
+        .clk         (rxb_clk),
+        .rst_n       (rxb_rst_n),
+        .scan_mode   (scan_mode),
+        .reset       (rxb_reset),
+        .reset_early (rxb_reset_early),
+        .gate_force  ()
     );
 
     ltc_reset_sync u_apb_reset (
-        .clk        (apb_clk),
-        .rst_n      (apb_presetn),
-        .scan_mode  (scan_mode),
-        .reset      (apb_reset),
-        .gate_force ()
+        .clk         (apb_clk),
+        .rst_n       (apb_presetn),
+        .scan_mode   (scan_mode),
+        .reset       (apb_reset),
+        .reset_early (),
+        .gate_force  ()
     );
 
     // Core timestamp
@@ -120,6 +126,7 @@ module anatase_ltc #(
         .scan_en         (scan_en),
         .rx_clk          (rxa_clk),
         .rx_reset        (rxa_reset),
+        .rx_reset_early  (rxa_reset_early),
         .rx_data         (rxa_data[127:0]),
         .rx_block_start  (rxa_block_start[3:0]),
         .rx_sync_header  (rxa_sync_header[7:0]),
@@ -145,6 +152,7 @@ module anatase_ltc #(
         .scan_en         (scan_en),
         .rx_clk          (rxa_clk),
         .rx_reset        (rxa_reset),
+        .rx_reset_early  (rxa_reset_early),
         .rx_data         (rxa_data[255:128]),
         .rx_block_start  (rxa_block_start[7:4]),
         .rx_sync_header  (rxa_sync_header[15:8]),
@@ -170,6 +178,7 @@ module anatase_ltc #(
         .scan_en         (scan_en),
         .rx_clk          (rxb_clk),
         .rx_reset        (rxb_reset),
+        .rx_reset_early  (rxb_reset_early),
         .rx_data         (rxb_data[127:0]),
         .rx_block_start  (rxb_block_start[3:0]),
         .rx_sync_header  (rxb_sync_header[7:0]),
@@ -195,6 +204,7 @@ module anatase_ltc #(
         .scan_en         (scan_en),
         .rx_clk          (rxb_clk),
         .rx_reset        (rxb_reset),
+        .rx_reset_early  (rxb_reset_early),
         .rx_data         (rxb_data[255:128]),
         .rx_block_start  (rxb_block_start[7:4]),
         .rx_sync_header  (rxb_sync_header[15:8]),

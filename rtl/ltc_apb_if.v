@@ -37,13 +37,13 @@ module ltc_apb_if (
         .q   (core_down)
     );
 
-    // Transfer phases
-    wire setup = apb_psel & ~apb_penable;
+    // Access phase
     wire access = apb_psel & apb_penable & ~apb_pready;
 
-    // Refuse while the core is in reset. A refusal seen in the setup phase
-    // completes the transfer in its first access cycle.
-    wire refuse = (setup | access) & core_down;
+    // A transfer waits while the core is in reset. A request that is up when
+    // the reset is seen is dropped, because the core acts only on a rising
+    // request seen out of reset. It rises again once the acknowledge has
+    // fallen and the core has left reset.
     wire answer = access & request & ack_sync & ~core_down;
     wire launch = access & ~request & ~ack_sync & ~core_down;
 
@@ -55,10 +55,10 @@ module ltc_apb_if (
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else begin
-            apb_pready <= refuse | answer;
-            apb_pslverr <= refuse | (answer & error);
+            apb_pready <= answer;
+            apb_pslverr <= answer & error;
             apb_prdata <= answer ? rdata : 32'd0;
-            if (refuse | answer)
+            if (answer | core_down)
                 request <= 1'b0;
             else if (launch)
                 request <= 1'b1;

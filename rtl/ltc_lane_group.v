@@ -10,6 +10,7 @@ module ltc_lane_group #(
     input  wire         scan_en,
     input  wire         rx_clk,
     input  wire         rx_reset,
+    input  wire         rx_reset_early,
     input  wire [127:0] rx_data,
     input  wire [3:0]   rx_block_start,
     input  wire [7:0]   rx_sync_header,
@@ -61,21 +62,27 @@ module ltc_lane_group #(
 
     assign write_hold = rx_reset | core_reset_rx;
 
-    // Receive reset into the core clock
+    // Receive reset into the core clock. The early copy leaves an edge ahead
+    // of the reset, no later than the last words written before it, so none
+    // of those words reaches a decoder ahead of the hold.
     ltc_sync #(.WIDTH(1)) u_rx_reset_sync (
         .clk (core_clk),
-        .d   (rx_reset),
+        .d   (rx_reset_early),
         .q   (rx_reset_core)
     );
 
     // Hold the read sides through either reset and a few cycles more
     // The write side clears its pointer only after the core reset has crossed to
     // it, so the read side waits until that cleared pointer has crossed back.
+    // After the receive reset the write side takes words at once, so the read
+    // side settles for two cycles only, or the FIFO would fill.
     assign hold_request = core_reset | rx_reset_core;
 
     always @(posedge core_clk) begin
-        if (hold_request)
+        if (core_reset)
             settle_count <= 3'd7;
+        else if (rx_reset_core)
+            settle_count <= 3'd2;
         else if (settle_count != 3'd0)
             settle_count <= settle_count - 3'd1;
     end

@@ -82,7 +82,8 @@ module ltc_os_decoder #(
 
     wire       starting = word_valid & block_start;
     wire       continuing = word_valid & ~block_start & in_block;
-    wire       cut_short = starting & in_block;
+    // A block start during a drop must not report the dropped block
+    wire       cut_short = starting & in_block & ~drop;
     wire       skp_block = (block_type == TYPE_SKP);
     wire       skp_end = continuing & skp_block & (byte0 == 8'hE1);
     wire       skp_overrun = continuing & skp_block & (byte0 != 8'hE1) & (word_index == 3'd5);

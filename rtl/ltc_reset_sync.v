@@ -5,6 +5,7 @@ module ltc_reset_sync (
     input  wire rst_n,
     input  wire scan_mode,
     output wire reset,
+    output wire reset_early,
     output wire gate_force
 );
 
@@ -33,6 +34,10 @@ module ltc_reset_sync (
 
     // Scan mode takes the raw pin
     assign reset = scan_mode ? ~rst_n : ~reset_retime2;
+
+    // Announce the reset one edge ahead, for a crossing that must not trail
+    // the words written on the edge before the reset
+    assign reset_early = scan_mode ? ~rst_n : ~reset_retime1;
 
     // Hold gates open for four cycles after release
     always @(posedge clk) begin

@@ -90,7 +90,7 @@ reason = "receive FIFO pointers and overflow counts, in Gray code"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers/armed*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime2*", "u_rxb_reset/reset_retime2*"]
+from = ["u_registers/armed*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime1*", "u_rxa_reset/reset_retime2*", "u_rxb_reset/reset_retime1*", "u_rxb_reset/reset_retime2*"]
 reason = "arm bits and domain resets, levels held for many cycles"
 
 [[crossing]]
