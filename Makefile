@@ -72,7 +72,7 @@ place: $(BUILD)/3_3_place.odb
 # Timing of both modes at the slow corner
 flow-report: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
 	for mode in func shift; do \
-		MODE=$$mode $(STAGE) $(PROJECT_ROOT)/flow/report.tcl 2>&1 | tee $(BUILD)/3_4_report_$$mode.log; \
+		export MODE=$$mode; $(STAGE) $(PROJECT_ROOT)/flow/report.tcl 2>&1 | tee $(BUILD)/3_4_report_$$mode.log; \
 		test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
@@ -84,6 +84,19 @@ check-floorplan-fails: $(BUILD)/3_3_place.odb
 	$(PROJECT_ROOT)/scripts/check_floorplan.sh --expect-failure $(BUILD)/3_3_place.odb
 
 flow-check: check-floorplan check-floorplan-fails
+
+# Layout picture of the placed block
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: picture
+picture: $(BUILD)/3_3_place.odb
+	PICTURE_DATABASE=$(BUILD)/3_3_place.odb PICTURE_DEF=$(BUILD)/3_3_place.def $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/write_def.tcl
+	PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
+		-rd def=$(BUILD)/3_3_place.def -rd out=$(PROJECT_ROOT)/doc/placement.png
 
 # Sign-off runs, each in its own folder
 SIGNOFF_CONFIG := signoff/anatase_ltc.toml
@@ -102,7 +115,8 @@ early: $(BUILD)/3_3_place.odb
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
 # Continuous integration: the source checks run beside the flow
-ci-sources: bench
+ci-sources:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci
 
 ci-flow: early flow-check
 

@@ -170,7 +170,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - Two plain retiming flops follow each reset synchronizer, and every
        synchronous reset and gate override comes from the second, so
        assertion is timed too.
-     - sign-off ``slack`` and ``constrained`` on the retimed reset;
+     - reset lines of ``make flow-report`` (the retimed reset is a timed
+       path in every domain) and ``signoff --early`` (``constrained``);
        ``reset_core`` in mid-traffic
    * - S5
      - The history former wrote only ended runs. A link partner that hangs

@@ -21,6 +21,10 @@ module anatase_ltc_tb;
   localparam logic [15:0] A_RULE = 16'h0400;
   localparam logic [15:0] A_HISTORY = 16'h8000;
 
+  // Summary timestamp after the earliest set's last word is driven: FIFO crossing
+  localparam int WINDOW_EARLY = 1;
+  localparam int WINDOW_LATE = 4;
+
   // Clocks and resets
   logic core_clk = 0;
   logic rxa_clk = 0;

@@ -188,6 +188,17 @@ class ltc_scoreboard;
           if ((lanes & ~lanes_found) != 0)
             fail($sformatf("%s: summary %h lane mask %b beyond the violating lanes %b", phase, e.data, lanes, lanes_found));
           if (!ts_found) fail($sformatf("%s: summary %h timestamp %0d matches no violated set", phase, e.data, e.ts));
+
+          // A timeout window starts no earlier than TIMEOUT x 256 cycles into the stay
+          if (code == CODE_TIMEOUT) begin
+            bit timely = 0;
+            foreach (model.violations[d][j])
+              if (model.violations[d][j].code == CODE_TIMEOUT && e.ts >= model.violations[d][j].time_seen &&
+                  e.ts <= model.violations[d][j].time_seen + 40)
+                timely = 1;
+            if (!timely) fail($sformatf("%s: timeout summary %h at %0d, not within 40 cycles after the stay reached TIMEOUT x 256",
+                                        phase, e.data, e.ts));
+          end
           if (!(e.data[33:31] inside {model.states_seen[d]}))
             fail($sformatf("%s: summary %h LTSSM state %0d never reached", phase, e.data, e.data[33:31]));
         end else if (e.data[63:62] == 2'b01) begin
@@ -265,6 +276,37 @@ class ltc_scoreboard;
         model.states_seen[d].delete();
         model.states_seen[d].push_back(model.ltssm[d]);
       end
+    endfunction
+
+    // Summaries of separated bursts: the timestamp is the earliest set of the lanes in the mask
+    function void score_window_times(string phase, int early, int late);
+      int lowest = 1000;
+      int highest = -1000;
+      foreach (events[i]) begin
+        event_t e = events[i];
+        int d = e.data[61];
+        logic [7:0] lanes = e.data[58:51];
+        longint earliest = -1;
+        int offset;
+        if (e.data[63:62] != 2'b10) continue;
+        foreach (model.violations[d][j]) begin
+          viol_t v = model.violations[d][j];
+          if ((v.lanes & lanes) != 0 && v.time_seen >= e.shown - 24 && v.time_seen <= e.shown &&
+              (earliest < 0 || v.time_seen < earliest))
+            earliest = v.time_seen;
+        end
+        if (earliest < 0) begin
+          fail($sformatf("%s: summary %h shown at %0d has no violated set of its lanes", phase, e.data, e.shown));
+          continue;
+        end
+        offset = int'(e.ts - earliest);
+        if (offset < lowest) lowest = offset;
+        if (offset > highest) highest = offset;
+        if (offset < early || offset > late)
+          fail($sformatf("%s: summary %h (dir %0d lanes %b) timestamp %0d, earliest set of its lanes driven at %0d",
+                         phase, e.data, d, lanes, e.ts, earliest));
+      end
+      $display("  %s: summary timestamps %0d to %0d cycles after the earliest set's last word", phase, lowest, highest);
     endfunction
 
     function bit record_matches(logic [127:0] seen, hist_t expected, int slack);

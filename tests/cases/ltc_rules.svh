@@ -67,6 +67,13 @@ function automatic void eq_rules(ref rule_t slot_rules[64]);
   slot_rules[9] = rule(7, 8'h3F, 5, 8'd6, T_TS1, S_REC_EQ);
   slot_rules[10] = rule(8, 8'h30, 2, 8'h00, T_TS1, S_REC_EQ);
   slot_rules[11] = rule(11, 8'hE0, 1, 8'h00, T_TS1 | T_TS2, S_ANY);
+
+  // Qualifying state at the state changes around equalization
+  slot_rules[12] = rule(0, 8'hFF, 7, 8'd0, T_TS2, S_RECOVERY);
+  slot_rules[13] = rule(0, 8'hFF, 7, 8'd0, T_TS2, S_POLL_ACTIVE | S_REC_EQ);
+  slot_rules[14] = rule(0, 8'hFF, 7, 8'd0, T_TS2, S_POLL_CONFIG);
+  slot_rules[15] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_CONFIG);
+  slot_rules[16] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_POLL_CONFIG);
 endfunction
 
 // Set type expected in each state, for the lagging-lane case

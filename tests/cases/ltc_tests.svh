@@ -240,6 +240,13 @@ task automatic test_reset_rx(int d);
     if (overflow_lanes[i] == 0) fail($sformatf("overflow counter of %s lane %0d is 0 after the burst", i < 8 ? "A" : "B", i % 8));
   end
 
+  // Lanes of a direction take the same words at the same edges, so they lose the same number
+  for (int i = 0; i < 16; i++)
+    if (overflow_lanes[i] != overflow_lanes[i & 8])
+      fail($sformatf("overflow counter of %s lane %0d is %0d, lane 0 of the direction %0d", i < 8 ? "A" : "B", i % 8,
+                     overflow_lanes[i], overflow_lanes[i & 8]));
+  $display("[%0t] %s: %0d and %0d words lost on every lane of A and B", $realtime, name, overflow_lanes[0], overflow_lanes[8]);
+
   // partial block, then the reset
   $display("[%0t] %s: receive reset with a partial block", $realtime, name);
   stim.all_ts(d, 1, 8'h03, 1, 6);
@@ -327,6 +334,9 @@ task automatic test_equalization();
   rule_t filler;
   logic [31:0] data;
   bit error;
+
+  // Link 77 differs from PAD (F7) in bit 7 only
+  logic [7:0] link = 8'h77;
   $display("[%0t] equalization: writing every rule slot", $realtime);
   for (int s = 0; s < slots; s++) begin
     filler = rule(s % 16, 8'(255 - s), 1 + s % 7, 8'(3 * s), 7'h00, 8'(s * 37));
@@ -360,29 +370,42 @@ task automatic test_equalization();
   for (int d = 0; d < 2; d++) begin
     stim.all_ts(d, 1, 8'hF7, 0, 4);
     stim.all_ts(d, 2, 8'hF7, 0, 4);
-    stim.all_ts(d, 1, 8'h01, 1, 4);
-    stim.all_ts(d, 2, 8'h01, 1, 4);
+    stim.all_ts(d, 1, link, 1, 4);
+    stim.all_ts(d, 2, link, 1, 4);
     stim.all_data(d, 4);
-    stim.all_ts(d, 1, 8'h01, 1, 4);
-    stim.all_ts(d, 1, 8'h01, 1, 3, 8'h01, 6, 18, 6);
+    stim.all_ts(d, 1, link, 1, 4);
+    stim.all_ts(d, 1, link, 1, 3, 8'h01, 6, 18, 6);
     for (int pre = 0; pre <= 10; pre += 2)
       for (int post = 0; post <= 12; post += 4) begin
         int main = 30 - pre - post - (pre % 4);
-        stim.all_ts(d, 1, 8'h01, 1, 2, 8'h02, 8'(pre), 8'(main), 8'(post));
+        stim.all_ts(d, 1, link, 1, 2, 8'h02, 8'(pre), 8'(main), 8'(post));
       end
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h02, 8'd7, 8'd17, 8'd0);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h02, 8'd6, 8'd12, 8'd6);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h03, 8'd3, 8'd21, 8'd0);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h03, 8'd8, 8'd20, 8'd2);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h03, 8'd10, 8'd6, 8'd12);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'h83, 8'hC4, 8'hD0, 8'h44);
-    stim.all_ts(d, 1, 8'h01, 1, 2, 8'hAB, 8'd2, 8'd63, 8'd63);
-    stim.all_ts(d, 1, 8'h01, 1, 4);
-    stim.all_ts(d, 2, 8'h01, 1, 4);
+    stim.all_ts(d, 1, link, 1, 2, 8'h02, 8'd7, 8'd17, 8'd0);
+    stim.all_ts(d, 1, link, 1, 2, 8'h02, 8'd6, 8'd12, 8'd6);
+    stim.all_ts(d, 1, link, 1, 2, 8'h03, 8'd3, 8'd21, 8'd0);
+    stim.all_ts(d, 1, link, 1, 2, 8'h03, 8'd8, 8'd20, 8'd2);
+    stim.all_ts(d, 1, link, 1, 2, 8'h03, 8'd10, 8'd6, 8'd12);
+    stim.all_ts(d, 1, link, 1, 2, 8'h83, 8'hC4, 8'hD0, 8'h44);
+    stim.all_ts(d, 1, link, 1, 2, 8'hAB, 8'd2, 8'd63, 8'd63);
+    stim.all_ts(d, 1, link, 1, 4);
+    stim.all_ts(d, 2, link, 1, 4);
     stim.all_data(d, 6);
   end
   wait_rx();
   check_events("equalization", 0, 1);
+
+  // A loop of five sets moves the first TS2 through every window phase
+  $display("[%0t] equalization: sixteen exits from Recovery.Equalization on TS2", $realtime);
+  for (int d = 0; d < 2; d++) begin
+    stim.all_ts(d, 1, link, 1, 2);
+    for (int i = 0; i < 16; i++) begin
+      stim.all_ts(d, 1, link, 1, 3, 8'h01, 6, 18, 6);
+      stim.all_ts(d, 2, link, 1, 2);
+    end
+    stim.all_data(d, 4);
+  end
+  wait_rx();
+  check_events("equalization exits", 0, 1);
   disarm(0);
   disarm(1);
   check_bank(0, 1);
@@ -446,6 +469,49 @@ task automatic test_cross_lane();
   disarm(0);
   disarm(1);
   for (int b = 0; b < 8; b++) check_bank(b, 0);
+  test_window_times();
+endtask
+
+// Separated bursts of one TS1 a lane, some lanes two words ahead of the rest
+task automatic test_window_times();
+  rule_t slot_rules[64];
+  logic [7:0] leads[14] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80,
+                            8'h0F, 8'hF0, 8'h55, 8'hAA, 8'h33, 8'hCC};
+  foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
+  slot_rules[0] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_ANY);
+  load_rules(slot_rules);
+  arm(0);
+  arm(1);
+  $display("[%0t] cross_lane: window timestamps with leading lanes", $realtime);
+  for (int r = 0; r < 2; r++)
+    foreach (leads[k])
+      for (int d = 0; d < 2; d++)
+        for (int l = 0; l < 8; l++) begin
+          stim.push_idle(d, l, leads[k][l] ? 0 : 2);
+          stim.push_ts(d, l, ts_set(1, 8'hF7, 8'hF7));
+          stim.push_idle(d, l, leads[k][l] ? 30 : 28);
+        end
+  wait_rx();
+  sb.score_window_times("window times", WINDOW_EARLY, WINDOW_LATE);
+
+  // A skewed burst spans one window or two, as the design's phase falls; every window with a
+  // violation gives one summary and one detail event of slot 0
+  for (int d = 0; d < 2; d++) begin
+    model.details_expected[d] = 0;
+    foreach (sb.events[i]) if (sb.events[i].data[63:61] == {2'b10, d[0]}) model.details_expected[d]++;
+  end
+  check_events("window times");
+  disarm(0);
+  disarm(1);
+endtask
+
+// Check that the scenario itself gives the intended timeouts
+task automatic expect_timeouts(int expected);
+  for (int d = 0; d < 2; d++) begin
+    int timeouts = 0;
+    foreach (model.violations[d][i]) if (model.violations[d][i].code == CODE_TIMEOUT) timeouts++;
+    if (timeouts != expected) fail($sformatf("timeouts: scenario gives %0d timeouts in direction %0d", timeouts, d));
+  end
 endtask
 
 // LTSSM timeouts
@@ -479,12 +545,21 @@ task automatic test_timeouts();
   wait_rx();
   apb_write(A_TIMEOUT, 32'd0);
   model.timeout = 0;
-  for (int d = 0; d < 2; d++) begin
-    int timeouts = 0;
-    foreach (model.violations[d][i]) if (model.violations[d][i].code == CODE_TIMEOUT) timeouts++;
-    if (timeouts != 1) fail($sformatf("timeouts: scenario gives %0d timeouts in direction %0d", timeouts, d));
-  end
+  expect_timeouts(1);
   check_events("timeouts");
+
+  // A count past 255 units needs the carries into the top byte of the timer
+  $display("[%0t] timeouts: TIMEOUT 256, both directions left in Recovery", $realtime);
+  apb_write(A_TIMEOUT, 32'd256);
+  model.timeout = 256;
+  for (int d = 0; d < 2; d++) stim.all_ts(d, 1, 8'h04, 1, 2);
+  wait_rx(256 * 256 + 100);
+  apb_write(A_TIMEOUT, 32'd0);
+  model.timeout = 0;
+  expect_timeouts(1);
+  for (int d = 0; d < 2; d++) stim.all_data(d, 4);
+  wait_rx();
+  check_events("long timeout");
   disarm(0);
   disarm(1);
   check_bank(0, 1);
@@ -564,6 +639,45 @@ task automatic test_history();
   check_events("history");
 endtask
 
+// Release evt_ready after a stall; with both directions pending, the two summaries after
+// the held one take turns, starting with the direction that did not go last
+task automatic release_ready();
+  int held_index = sb.events.size();
+  bit held = evt_valid && presented && presented_data[63:62] == 2'b10;
+  logic [63:0] held_data = presented_data;
+  longint held_at = presented_at;
+  longint release_at = now();
+  bit pending[2] = '{0, 0};
+  int x;
+  ready_level = 1;
+  if (!held) return;
+
+  // Find the directions with a violation summarized after the held summary and before the release
+  for (int d = 0; d < 2; d++)
+    foreach (model.violations[d][i])
+      if (model.violations[d][i].time_seen >= held_at && model.violations[d][i].time_seen <= release_at - 20)
+        pending[d] = 1;
+  if (!(pending[0] && pending[1])) return;
+  core_cycles(40);
+  x = held_data[61];
+  if (sb.events.size() < held_index + 3) begin
+    fail($sformatf("only %0d events in 40 cycles after a stall with both directions pending", sb.events.size() - held_index));
+    return;
+  end
+  if (sb.events[held_index].data !== held_data)
+    fail($sformatf("event %h taken after the stall, but %h was held", sb.events[held_index].data, held_data));
+  for (int k = 1; k <= 2; k++) begin
+    logic [63:0] e = sb.events[held_index + k].data;
+    int expected = k == 1 ? 1 - x : x;
+    if (e[63:62] != 2'b10 || e[61] != expected[0])
+      fail($sformatf("event %0d after a held summary of direction %s is %h, expected a summary of direction %s (both pending)",
+                     k, x ? "B" : "A", e, expected ? "B" : "A"));
+  end
+  turn_checks++;
+endtask
+
+int turn_checks = 0;
+
 // Event stream backpressure, merging and queue overflow
 task automatic test_backpressure();
   rule_t slot_rules[64];
@@ -588,8 +702,8 @@ task automatic test_backpressure();
   while (stim.busy(0) || stim.busy(1)) begin
     ready_level = 0;
     core_cycles($urandom_range(10, 100));
-    ready_level = 1;
-    core_cycles($urandom_range(150, 300));
+    release_ready();
+    core_cycles($urandom_range(150, 300) - 40);
   end
   wait_rx();
   check_events("short stalls", 0, 1);
@@ -605,8 +719,10 @@ task automatic test_backpressure();
   for (int d = 0; d < 2; d++) stim.all_ts(d, 1, 8'h08, 1, 260);
   ready_level = 0;
   core_cycles(1000);
-  ready_level = 1;
+  release_ready();
   wait_rx();
+  $display("[%0t] backpressure: turns checked after %0d stalls", $realtime, turn_checks);
+  if (turn_checks < 2) fail($sformatf("turns checked after only %0d stalls", turn_checks));
   check_events("long stall", 0, 1);
   disarm(0);
   disarm(1);

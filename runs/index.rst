@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are core_clk
+setup at the slow corner in func mode, at the stage reached, with ideal
+clocks before a tree is built. Overflow is global routing overflow, and DRC
+the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01 first synthesis
+     - c63f7bc
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 124,290 cells, 29,756 um2 (8 engines)
+   * - 02 first placement
+     - before c63f7bc
+     - placement and repair
+     - -295.3
+     - -81,093
+     - not run
+     - n/a
+     - n/a
+     - 168,581 cells, core 309.96 x 206.82 um
+   * - 03 pipelined rule region
+     - c63f7bc
+     - placement and repair
+     - +10.5
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 124,290 cells
+   * - 04 placement after reset fixes
+     - 251a424
+     - placement and repair
+     - +0.1
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 124,335 cells, core 291.44 x 194.40 um, 57.1%

@@ -8,26 +8,79 @@ violations to the analyzer's trigger logic over a 64-bit valid/ready port.
 It is one flat block, `anatase_ltc`, in ASAP7 at a 1.125 GHz core clock,
 with two 1.0 GHz receive clocks and a 100 MHz APB clock.
 
-The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, and the design review in `doc/design_review.rst`.
+![Placement](doc/placement.png)
 
-## Status
+Placement of run 04 (291.44 x 194.40 um core). Grey: the eight history
+SRAMs in face-to-face pairs along the south edge and the four queue macros
+stacked in the middle. Blue: direction A lane groups under the north edge.
+Green: direction B lane groups along the east edge. Red: rule and LTSSM
+region. Orange: event unit, registers and APB. Purple: history bank logic.
 
-Layout and results are filled in by the runs recorded in `runs/`.
+The specification is `doc/specification.rst`, the ports and registers are
+in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
+Runs are recorded in `runs/`.
+
+## Targets and results
+
+Figures are from commit `COMMIT`, run 04 (`runs/04_placement.rst`), unless
+the row says otherwise. Timing is at placement with ideal clocks, so it is
+not sign-off timing. SRAM timing and power rest on the typical-only SRAM
+models and are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup, core_clk, slow corner, func | WNS >= 0 at sign-off; -45 ps at placement | +0.1 ps at placement | run 04, `make flow-report` |
+| Setup, shift mode, slow corner | WNS >= 0 | +2.6 ps at placement, TNS 0 | run 04 |
+| Hold at slow and fast corners | >= 0 | not run (no clock tree yet) | open |
+| Lane-words per core cycle | 16 | 16.000 | bench, saturation run |
+| Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
+| Event latency, evt_ready high | <= 16 cycles | 13 | bench, worst over all runs |
+| Event latency, bursts of short sets | outside the bound (see specification) | 17 | bench, skp run |
+| Clock insertion delay, skew | 350 ps, 80 ps | not built yet | open |
+| Core_clk flops behind a clock gate | >= 90% | not measured yet | open |
+| SLVT share of cells | <= 35% | not measured yet | open |
+| Static IR drop | <= 3% per rail | not run | open |
+| Gray buses and crossings bounded | <= 800 ps | 800 ps bound on every crossing | `signoff --early` (sdc, constrained, exceptions) |
+| Synthesized cells | planned size | 124,335 at RULE_ENGINES 8 | ORFS synth_stat |
+| Utilization | 53% at floorplan | 57.1% after placement and repair | floorplan check |
+| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | `signoff --only mutants` |
+
+## What is closed and open
+
+Closed:
+
+- Specification, interface and review table, with every review finding and
+  its covering test.
+- The full RTL at `RULE_ENGINES` 8, the reference model, and the twelve-run
+  testbench, which passes under `signoff --only lock,design,bench`.
+- Constraints for both modes, passing `signoff --early` on the placed
+  database.
+- The flow through placement and timing repair, with setup met at the slow
+  corner with ideal clocks in both modes.
+
+Open:
+
+- The design is about 2.5 times the size first planned. No
+  `RULE_ENGINES` value reaches 50,000 cells, and the planned size is
+  corrected in the specification (run 01).
+- Clock tree, routing, GDS and the full sign-off run have not been made yet,
+  so the design is not signed off.
+- Coverage is not yet in CI (it joins at RTL freeze).
+- PENDING
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench, synthesis and the flow through placement, the early sign-off and the floorplan check |
-| `make bench` | the testbench runs, through `signoff run --only design,bench` |
+| `bash .ci/run` | the test command: checks the tools and runs `make ci` |
+| `make ci` | sign-off of the sources (lock, design, bench, mutants) beside synthesis and the flow through placement, then `signoff --early` and the floorplan check with its failing case |
+| `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make place` | the project's own stages from floorplan to timing repair |
-
-The test command is `bash .ci/run`, which checks the tools and calls
-`make ci`.
+| `make flow-report` | setup timing of both modes at the slow corner on the placed database |
+| `make picture` | `doc/placement.png` from the placed database (generated file) |
 
 Needed on the machine: OpenROAD and OpenROAD-flow-scripts (with `FLOW_HOME`
 set), Yosys, Verilator, Icarus Verilog, KLayout, and the `signoff` command,
-which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
-signed off.
+which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts
+as signed off; this design has not reached it.
