@@ -28,7 +28,7 @@ STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 
 FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
 
-.PHONY: synth floorplan pdn scan gpl stitch place flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -68,6 +68,17 @@ scan: $(BUILD)/2_3_scan.odb
 gpl: $(BUILD)/3_1_gpl.odb
 stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_3_place.odb
+
+# Clock tree and hold repair
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+	$(STAGE) $(PROJECT_ROOT)/flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; exit $${PIPESTATUS[0]}
+
+cts: $(BUILD)/4_1_cts.odb
+
+# Clock insertion, skew, gated share and SLVT share against the trunk plan
+check-clocks: $(BUILD)/4_1_cts.odb
+	cd $(PROJECT_ROOT) && CHECK_DATABASE=$(BUILD)/4_1_cts.odb PROJECT_ROOT=$(PROJECT_ROOT) \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/4_2_check_clocks.log; exit $${PIPESTATUS[0]}
 
 # Timing of both modes at the slow corner
 flow-report: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc

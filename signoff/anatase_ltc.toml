@@ -85,12 +85,12 @@ reason = "scan_mode takes each reset straight from its pin around the synchroniz
 # Synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray*", "*read_gray*", "*overflow_gray*"]
-reason = "receive FIFO pointers and overflow counts, in Gray code"
+from = ["*write_gray*", "*read_gray*", "*overflow_gray*", "*read_pointer*"]
+reason = "receive FIFO pointers and overflow counts, in Gray code; synthesis merges the read pointer's top Gray bit with the equal top binary bit, so that register is named too"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers/armed*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime1*", "u_rxa_reset/reset_retime2*", "u_rxb_reset/reset_retime1*", "u_rxb_reset/reset_retime2*"]
+from = ["u_registers/armed*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime1*", "u_rxb_reset/reset_retime1*"]
 reason = "arm bits and domain resets, levels held for many cycles"
 
 [[crossing]]
@@ -113,3 +113,14 @@ reason = "APB access held from before the request rises until the answer"
 scheme = "qualified"
 from = ["u_registers/rdata*", "u_registers/error*"]
 reason = "register answer held from before the acknowledge rises until the next request"
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["evt_data[24]", "evt_data[25]", "evt_data[26]", "evt_data[27]", "evt_data[28]", "evt_data[29]", "evt_data[30]"]
+reason = "bits 30 to 24 are zero in both event kinds by the event format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits below the word are ignored as the interface states"

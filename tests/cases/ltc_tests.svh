@@ -211,6 +211,16 @@ task automatic test_reset_core();
   check_bank(5, 1);
 endtask
 
+// Lanes of a direction take the same words at the same edges, so they lose the same number
+task automatic check_overflow_lanes(string name, string when);
+  for (int i = 0; i < 16; i++)
+    if (overflow_lanes[i] != overflow_lanes[i & 8])
+      fail($sformatf("overflow counter of %s lane %0d is %0d after %s, lane 0 of the direction %0d", i < 8 ? "A" : "B",
+                     i % 8, overflow_lanes[i], when, overflow_lanes[i & 8]));
+  $display("[%0t] %s: %0d and %0d words lost on each lane of A and B after %s", $realtime, name,
+           overflow_lanes[0], overflow_lanes[8], when);
+endtask
+
 // Receive reset of one direction alone
 task automatic test_reset_rx(int d);
   rule_t slot_rules[64];
@@ -235,17 +245,24 @@ task automatic test_reset_rx(int d);
   rx_period = '{1.0, 1.0};
   core_cycles(20);
   read_overflow();
-  foreach (overflow_lanes[i]) begin
-    counts_before[i] = overflow_lanes[i];
+  foreach (overflow_lanes[i])
     if (overflow_lanes[i] == 0) fail($sformatf("overflow counter of %s lane %0d is 0 after the burst", i < 8 ? "A" : "B", i % 8));
-  end
+  check_overflow_lanes(name, "the long burst");
 
-  // Lanes of a direction take the same words at the same edges, so they lose the same number
-  for (int i = 0; i < 16; i++)
-    if (overflow_lanes[i] != overflow_lanes[i & 8])
-      fail($sformatf("overflow counter of %s lane %0d is %0d, lane 0 of the direction %0d", i < 8 ? "A" : "B", i % 8,
-                     overflow_lanes[i], overflow_lanes[i & 8]));
-  $display("[%0t] %s: %0d and %0d words lost on every lane of A and B", $realtime, name, overflow_lanes[0], overflow_lanes[8]);
+  // Drain, then end short bursts at every fill level near full
+  $display("[%0t] %s: short bursts of 9 to 24 words", $realtime, name);
+  for (int n = 9; n <= 24; n++) begin
+    rx_period = '{0.6, 0.6};
+    for (int e = 0; e < 2; e++)
+      for (int l = 0; l < 8; l++)
+        repeat (n) stim.rx_queue[e][l].push_back(ltc_stimulus::make_word(1, 0, 2'b00, $urandom, 1));
+    wait_rx(20);
+    rx_period = '{1.0, 1.0};
+    core_cycles(20);
+  end
+  read_overflow();
+  check_overflow_lanes(name, "the short bursts");
+  foreach (overflow_lanes[i]) counts_before[i] = overflow_lanes[i];
 
   // partial block, then the reset
   $display("[%0t] %s: receive reset with a partial block", $realtime, name);
@@ -548,7 +565,7 @@ task automatic test_timeouts();
   expect_timeouts(1);
   check_events("timeouts");
 
-  // A count past 255 units needs the carries into the top byte of the timer
+  // A TIMEOUT above 255 takes the upper bits of the field
   $display("[%0t] timeouts: TIMEOUT 256, both directions left in Recovery", $realtime);
   apb_write(A_TIMEOUT, 32'd256);
   model.timeout = 256;
@@ -639,6 +656,8 @@ task automatic test_history();
   check_events("history");
 endtask
 
+int turn_checks = 0;
+
 // Release evt_ready after a stall; with both directions pending, the two summaries after
 // the held one take turns, starting with the direction that did not go last
 task automatic release_ready();
@@ -675,8 +694,6 @@ task automatic release_ready();
   end
   turn_checks++;
 endtask
-
-int turn_checks = 0;
 
 // Event stream backpressure, merging and queue overflow
 task automatic test_backpressure();
