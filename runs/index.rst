@@ -54,3 +54,12 @@ the detailed router's count.
      - n/a
      - n/a
      - 124,335 cells, core 291.44 x 194.40 um, 57.1%
+   * - 05 clock tree trial
+     - 6fa4b32
+     - stock tree, setup repair (stopped in hold repair)
+     - -191.1
+     - not recorded
+     - -230.0 (26,952 endpoints)
+     - n/a
+     - n/a
+     - as run 04

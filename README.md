@@ -22,7 +22,7 @@ Runs are recorded in `runs/`.
 
 ## Targets and results
 
-Figures are from commit `COMMIT`, run 04 (`runs/04_placement.rst`), unless
+Figures are from commit `251a424` (the RTL, constraints and flow stages are unchanged since), run 04 (`runs/04_placement.rst`), unless
 the row says otherwise. Timing is at placement with ideal clocks, so it is
 not sign-off timing. SRAM timing and power rest on the typical-only SRAM
 models and are estimates.
@@ -43,7 +43,7 @@ models and are estimates.
 | Gray buses and crossings bounded | <= 800 ps | 800 ps bound on every crossing | `signoff --early` (sdc, constrained, exceptions) |
 | Synthesized cells | planned size | 124,335 at RULE_ENGINES 8 | ORFS synth_stat |
 | Utilization | 53% at floorplan | 57.1% after placement and repair | floorplan check |
-| Mutants caught | 26 of 30, 14 of 20 control | MUTANTS | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | `signoff --only mutants`, commit `6fa4b32` |
 
 ## What is closed and open
 
@@ -66,7 +66,35 @@ Open:
 - Clock tree, routing, GDS and the full sign-off run have not been made yet,
   so the design is not signed off.
 - Coverage is not yet in CI (it joins at RTL freeze).
-- PENDING
+- Eight mutants survive and still want better tests: the rule region's
+  clock-enable term for sets in flight (`ltc_rule_region.v:59`), a queue
+  macro's read clock inverted (`ltc_regfile_128x64.v:13`, which a zero-delay
+  simulation cannot see), the incoming link number's top bit in one lane's
+  qualifying-state path (`ltc_rule_lane.v:206`), and in the control draw a
+  decoder's timestamp enable, a lane group's disarm term, a former's second
+  record register, the run-length saturation flag and the Electrical Idle
+  own-type match.
+- A first clock tree trial (stock tree builder, `make cts`) is in progress
+  for the full pass: the rule region's gate enable misses setup by about
+  200 ps once the clock is propagated, because the enable is combined
+  from lane group registers and FIFO compares rather than coming from one
+  register, and the receive inputs need hold repair as the specification
+  expects.
+
+Known limits, found by reasoning or in unit tests and not yet covered by
+the bench:
+
+- A core reset shorter than about two `apb_clk` cycles can go unseen by the
+  APB side, and an APB transfer already raised across it then never
+  completes.
+- A history run that ends while both of its former's record registers are
+  full is lost without a count; the bank's take rate should make this
+  impossible, and nothing checks it.
+- Under sustained detail-event overload, each queue write port serves
+  direction A's holders first, so direction B drops more.
+- The bench compares bank 0's history in full and the other banks'
+  pointers and last entries; the run-length saturation at 65,535 and
+  re-arming during a flush are not exercised.
 
 ## Building
 
