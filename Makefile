@@ -137,6 +137,11 @@ ci:
 	wait $$sources; status=$$?; \
 	cat $(PROJECT_ROOT)/build/ci-sources.log; \
 	echo "ci: flow exit $$flow, source checks exit $$status"; \
+	passed=0; failed=0; \
+	for result in $$flow $$status; do \
+		if [ $$result -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$flow -eq 0 -a $$status -eq 0
 
 clean-flow:

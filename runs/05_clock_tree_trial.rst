@@ -38,5 +38,13 @@ unbalanced gated branches: the builder treats each gate's output as its
 own tree, so the trunk and balancing of ``doc/trunk_plan.rst`` are needed
 rather than the stock builder.
 
+A registered enable for the rule region and the lane groups was tried in
+the RTL after this run. The bench then dropped two detail events in the skp
+run: the shifted window alignment put both directions' engine 0 candidates
+on queue write port 0 in the same cycles, and each port serves fixed
+engines, so one port overflowed while the others idled. The change was
+taken back for now; it needs a drain that spreads holders over the four
+ports first.
+
 Not done: hold repair, per-region insertion and skew (the clock check
 script was not run on this database), routing.

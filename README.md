@@ -79,7 +79,8 @@ Open:
   200 ps once the clock is propagated, because the enable is combined
   from lane group registers and FIFO compares rather than coming from one
   register, and the receive inputs need hold repair as the specification
-  expects.
+  expects. Registering the enable also needs the detail drain to spread
+  holders over the four queue ports (run 05).
 
 Known limits, found by reasoning or in unit tests and not yet covered by
 the bench:
