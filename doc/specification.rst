@@ -519,8 +519,9 @@ Event queue
 
 The queue is a 512-entry FIFO across four ``fakeregfile_128x64`` macros.
 Entry *n* is row *n* div 4 of macro *n* mod 4. Up to four events are
-written a cycle, to consecutive entries, and one is read a cycle into a
-prefetch register in front of the stream register.
+written a cycle, to consecutive entries, and one is read a cycle. The
+macros' own output registers serve as the prefetch register in front of the
+stream register.
 
 Arming, flushing and closing
 ----------------------------
