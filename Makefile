@@ -69,7 +69,7 @@ gpl: $(BUILD)/3_1_gpl.odb
 stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
-# Clock tree and hold repair
+# Clock tree and setup repair
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
 	$(STAGE) $(PROJECT_ROOT)/flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; exit $${PIPESTATUS[0]}
 

@@ -8,7 +8,8 @@ every flop and SRAM clock pin within 350 ps at the slow corner, with at most
 rule region in the middle, far from the entry. This plan fixes the route of
 the trunk, the regions it serves, the regional gate of each region and the
 latency budget of each, before the clock tree is built. The clock check
-script compares the built tree with this plan at every full run.
+script (``make check-clocks``) measures insertion delay and skew for every
+clock and for each region of this plan, at the slow and fast corners.
 
 Regions and gates
 -----------------

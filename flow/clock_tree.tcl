@@ -1,4 +1,4 @@
-# Clock tree and hold repair
+# Clock tree and setup repair
 
 set stage_input $::env(BUILD)/3_3_place.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
@@ -23,11 +23,10 @@ report_clock_min_period
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Legalize the clock buffers, then repair setup and hold at both corners
+# Legalize the clock buffers, then repair setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 200
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -63,3 +63,12 @@ the detailed router's count.
      - n/a
      - n/a
      - as run 04
+   * - 06 stock tree measured
+     - this commit
+     - stock tree and setup repair, clock check
+     - -143.7
+     - -7,442.8
+     - -229.2 before hold repair
+     - n/a
+     - n/a
+     - core_clk insertion 796 ps, skew 137 ps at the slow corner

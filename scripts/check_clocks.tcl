@@ -96,7 +96,7 @@ foreach pin $sinks {
     if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "core_clk"} {
         continue
     }
-    set inst [get_property $pin instance]
+    set inst [get_cells -of_objects $pin]
     if {![string match "SDF*" [get_property $inst ref_name]] && ![string match "DFF*" [get_property $inst ref_name]]} {
         continue
     }
@@ -108,7 +108,7 @@ foreach pin $sinks {
         if {$driver eq ""} {
             break
         }
-        set driver_cell [get_property $driver instance]
+        set driver_cell [get_cells -of_objects $driver]
         if {[string match "ICG*" [get_property $driver_cell ref_name]]} {
             set behind 1
             break

@@ -36,9 +36,9 @@ models and are estimates.
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 13 | bench, worst over all runs |
 | Event latency, bursts of short sets | outside the bound (see specification) | 17 | bench, skp run |
-| Clock insertion delay, skew | 350 ps, 80 ps | not built yet | open |
-| Core_clk flops behind a clock gate | >= 90% | not measured yet | open |
-| SLVT share of cells | <= 35% | not measured yet | open |
+| Clock insertion delay, skew | 350 ps, 80 ps | stock tree trial only: core_clk 796 ps and 137 ps (fails); receive clocks 293 to 311 ps and 38 to 59 ps | run 06, `make check-clocks` |
+| Core_clk flops behind a clock gate | >= 90% | 98.0% | run 06 |
+| SLVT share of cells | <= 35% | 18.2% | run 06 |
 | Static IR drop | <= 3% per rail | not run | open |
 | Gray buses and crossings bounded | <= 800 ps | 800 ps bound on every crossing | `signoff --early` (sdc, constrained, exceptions) |
 | Synthesized cells | planned size | 124,335 at RULE_ENGINES 8 | ORFS synth_stat |
@@ -74,8 +74,9 @@ Open:
   decoder's timestamp enable, a lane group's disarm term, a former's second
   record register, the run-length saturation flag and the Electrical Idle
   own-type match.
-- A first clock tree trial (stock tree builder, `make cts`) is in progress
-  for the full pass: the rule region's gate enable misses setup by about
+- The stock tree builder (`make cts`, run 06) gives core_clk 796 ps of
+  insertion against the 350 ps cap, so the planned trunk has to be built.
+  In the same trial the rule region's gate enable misses setup by about
   200 ps once the clock is propagated, because the enable is combined
   from lane group registers and FIFO compares rather than coming from one
   register, and the receive inputs need hold repair as the specification
