@@ -28,11 +28,28 @@ STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 
 FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
 
+# Content stamps: a stage reruns when the content of its inputs changes, not
+# their dates, since every checkout lays the files anew
+STAMPS := $(BUILD)/stamps
+define content_stamp
+$(shell mkdir -p $(STAMPS); new=$$( (echo "$(3)"; cat $(2)) | sha256sum | cut -c1-64); old=$$(cat $(STAMPS)/$(1) 2>/dev/null); [ "$$new" = "$$old" ] || echo "$$new" > $(STAMPS)/$(1))$(STAMPS)/$(1)
+endef
+
+F := $(PROJECT_ROOT)/flow
+SYNTH_INPUTS     := $(call content_stamp,synth,$(RTL_FILES) $(F)/config.mk $(F)/synth.tcl,$(RULE_ENGINES))
+FLOORPLAN_INPUTS := $(call content_stamp,floorplan,$(F)/floorplan.tcl $(F)/pins.tcl $(FLOW_COMMON))
+PDN_INPUTS       := $(call content_stamp,pdn,$(F)/pdn.tcl)
+SCAN_INPUTS      := $(call content_stamp,scan,$(F)/scan.tcl)
+GPL_INPUTS       := $(call content_stamp,gpl,$(F)/global_place.tcl $(F)/pins.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+STITCH_INPUTS    := $(call content_stamp,stitch,$(F)/stitch.tcl)
+PLACE_INPUTS     := $(call content_stamp,place,$(F)/detail_place.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+
 .PHONY: synth floorplan pdn scan gpl stitch place cts check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
-$(ORFS_RESULTS)/1_synth.odb: $(RTL_FILES) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/synth.tcl
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_INPUTS)
 	mkdir -p $(BUILD)
 	$(ORFS) synth
 
@@ -40,26 +57,23 @@ synth: $(ORFS_RESULTS)/1_synth.odb
 	@grep -A4 "design hierarchy" $(ORFS_WORK)/reports/asap7/anatase_ltc/base/synth_stat.txt | tail -1
 
 # Floorplan, grid and scan flops
-$(BUILD)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(PROJECT_ROOT)/flow/floorplan.tcl \
-		$(PROJECT_ROOT)/flow/pins.tcl $(FLOW_COMMON)
+$(BUILD)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_1_floorplan.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(PROJECT_ROOT)/flow/pdn.tcl
+$(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb $(PDN_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/pdn.tcl 2>&1 | tee $(BUILD)/2_2_pdn.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pdn.odb $(PROJECT_ROOT)/flow/scan.tcl
+$(BUILD)/2_3_scan.odb: $(BUILD)/2_2_pdn.odb $(SCAN_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/scan.tcl 2>&1 | tee $(BUILD)/2_3_scan.log; exit $${PIPESTATUS[0]}
 
 # Placement, stitching and repair
-$(BUILD)/3_1_gpl.odb: $(BUILD)/2_3_scan.odb $(PROJECT_ROOT)/flow/global_place.tcl \
-		$(PROJECT_ROOT)/flow/pins.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+$(BUILD)/3_1_gpl.odb: $(BUILD)/2_3_scan.odb $(GPL_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/global_place.tcl 2>&1 | tee $(BUILD)/3_1_gpl.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_gpl.odb $(PROJECT_ROOT)/flow/stitch.tcl
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_1_gpl.odb $(STITCH_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/stitch.tcl 2>&1 | tee $(BUILD)/3_2_stitch.log; exit $${PIPESTATUS[0]}
 
-$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb $(PROJECT_ROOT)/flow/detail_place.tcl \
-		$(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+$(BUILD)/3_3_place.odb: $(BUILD)/3_2_stitch.odb $(PLACE_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/detail_place.tcl 2>&1 | tee $(BUILD)/3_3_place.log; exit $${PIPESTATUS[0]}
 
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -70,7 +84,7 @@ stitch: $(BUILD)/3_2_stitch.odb
 place: $(BUILD)/3_3_place.odb
 
 # Clock tree and setup repair
-$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/clock_tree.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(CTS_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; exit $${PIPESTATUS[0]}
 
 cts: $(BUILD)/4_1_cts.odb
