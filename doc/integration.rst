@@ -1,0 +1,82 @@
+Anatase-LTC integration notes
+=============================
+
+These notes are for the chip team that places ``anatase_ltc`` twice, one
+copy for each x8 half of an x16 capture. The ports and registers are in the
+*Anatase-LTC interface* document. The hand-off views (GDS, LEF, Liberty,
+netlist, SPEF) come from the full pass and are not built yet.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Reset
+   * - ``core_clk``
+     - 0.888889 ns
+     - south edge, southwest corner
+     - ``core_rst_n``
+   * - ``rxa_clk``
+     - 1.0 ns
+     - north edge, middle of direction A's pins
+     - ``rxa_rst_n``
+   * - ``rxb_clk``
+     - 1.0 ns
+     - east edge, middle of direction B's pins
+     - ``rxb_rst_n``
+   * - ``apb_clk``
+     - 10 ns
+     - south edge
+     - ``apb_presetn``
+
+The four clocks are asynchronous to each other, and the block synchronizes
+every crossing itself. Each reset may be asserted at any time and released
+asynchronously; the block holds it internally until the fourth rising edge
+of its own clock after release. Keep ``scan_en`` and ``scan_mode`` at 0 in
+functional operation.
+
+Port budgets
+------------
+
+The budgets the block was built to are in ``constraints/func.sdc``, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``rxa_*``, ``rxb_*`` data, block start, sync header, valid
+     - valid 400 ps after the receive clock edge at the block pins, held
+       60 ps
+   * - ``evt_valid``, ``evt_data``
+     - 450 ps output delay from the mean core clock arrival
+   * - ``evt_ready``
+     - 400 ps input delay
+   * - APB inputs and outputs
+     - 4.5 ns each way
+   * - inputs (clocks included)
+     - driven by ``BUFx4_ASAP7_75t_L``
+   * - outputs
+     - 5 fF load
+
+Bring-up
+--------
+
+After reset both directions are disarmed. You write the rule table (slots
+0 to 31 at ``RULE_ENGINES`` 8), the equalization limits, ``CROSS_K`` and
+``TIMEOUT`` while disarmed, then set the arm bits in ``CONTROL``. To read
+the history, clear the arm bit of the direction, wait until its lane group
+bits in ``STATUS`` read 0, and read each bank from the oldest entry given
+by its ``HIST_POINTER`` register, word 0 first.
+
+Floorplan and power
+-------------------
+
+The block is a 291.44 x 194.40 um core at the planned 53% utilization.
+Signals use M2 to M7. The supply pins are the M7 straps, which the chip's M8
+straps must cross; the static drop limit of 3% per rail applies to the
+block alone, so a chip budget must leave that share to it.

@@ -17,8 +17,10 @@ Green: direction B lane groups along the east edge. Red: rule and LTSSM
 region. Orange: event unit, registers and APB. Purple: history bank logic.
 
 The specification is `doc/specification.rst`, the ports and registers are
-in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
-Runs are recorded in `runs/`.
+in `doc/interface.rst`, the design review is `doc/design_review.rst`, the
+clock trunk plan is `doc/trunk_plan.rst`, and notes for chip integration
+are in `doc/integration.rst`. Runs are recorded in `runs/`, with their
+table in `runs/index.rst`.
 
 ## Targets and results
 
