@@ -46,5 +46,15 @@ engines, so one port overflowed while the others idled. The change was
 taken back for now; it needs a drain that spreads holders over the four
 ports first.
 
+A second attempt registered both enables and sent direction B's holder of
+each engine to the port two along from direction A's. All twelve bench runs
+passed (the skp run's burst latency fell to 16 cycles), but the mutant check
+dropped to 25 of 30 in the all draw, below its bar of 26: the summary turn
+order (``last_direction`` inverted) lost the stall pattern its check needs,
+and a reset synchronizer whose gate override never ends (held open gates
+change no output) was no longer caught. Both changes were taken back so
+that the landed RTL keeps passing; the next pass needs those two checks
+made independent of the window alignment first.
+
 Not done: hold repair, per-region insertion and skew (the clock check
 script was not run on this database), routing.

@@ -82,8 +82,10 @@ Open:
   200 ps once the clock is propagated, because the enable is combined
   from lane group registers and FIFO compares rather than coming from one
   register, and the receive inputs need hold repair as the specification
-  expects. Registering the enable also needs the detail drain to spread
-  holders over the four queue ports (run 05).
+  expects. Registering the enable and spreading the detail drain over the
+  four queue ports passed the bench but lowered the mutant score to 25 of
+  30, so both were taken back until two bench checks no longer depend on
+  the window alignment (run 05).
 
 Known limits, found by reasoning or in unit tests and not yet covered by
 the bench:
