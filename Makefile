@@ -110,18 +110,13 @@ check-floorplan-fails: $(BUILD)/3_3_place.odb
 
 flow-check: check-floorplan check-floorplan-fails
 
-# Layout picture of the placed block
-PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-
+# Layout picture of the placed block (doc/placement.png is generated here)
 .PHONY: picture
 picture: $(BUILD)/3_3_place.odb
-	PICTURE_DATABASE=$(BUILD)/3_3_place.odb PICTURE_DEF=$(BUILD)/3_3_place.def $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/write_def.tcl
-	PICTURE_LEFS="$(PICTURE_LEFS)" klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
-		-rd def=$(BUILD)/3_3_place.def -rd out=$(PROJECT_ROOT)/doc/placement.png
+	PICTURE_DATABASE=$(BUILD)/3_3_place.odb PICTURE_BOXES=$(BUILD)/3_3_place.boxes \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/placement_boxes.tcl
+	klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
+		-rd boxes=$(BUILD)/3_3_place.boxes -rd out=$(PROJECT_ROOT)/doc/placement.png
 
 # Sign-off runs, each in its own folder
 SIGNOFF_CONFIG := signoff/anatase_ltc.toml

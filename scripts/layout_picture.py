@@ -54,7 +54,7 @@ view.set_config("grid-visible", "false")
 view.clear_layers()
 for unit, colour in colours.items():
     node = pya.LayerPropertiesNode()
-    node.source = f"{unit_index}/0" if False else f"{list(colours).index(unit) + 1}/0"
+    node.source = f"{list(colours).index(unit) + 1}/0"
     node.fill_color = colour
     node.frame_color = colour
     node.dither_pattern = 0
