@@ -24,10 +24,11 @@ table in `runs/index.rst`.
 
 ## Targets and results
 
-Figures are from commit `251a424` (the RTL, constraints and flow stages are unchanged since), run 04 (`runs/04_placement.rst`), unless
-the row says otherwise. Timing is at placement with ideal clocks, so it is
-not sign-off timing. SRAM timing and power rest on the typical-only SRAM
-models and are estimates.
+Figures are from commit `251a424` (the RTL, constraints and placement stages
+are unchanged since), run 04 (`runs/04_placement.rst`), unless the row says
+otherwise. Timing is at placement with ideal clocks, so it is not sign-off
+timing. SRAM timing and power rest on the typical-only SRAM models and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
