@@ -22,7 +22,7 @@ module anatase_ltc_tb;
   localparam logic [15:0] A_HISTORY = 16'h8000;
 
   // Summary timestamp after the earliest set's last word is driven: FIFO crossing
-  localparam int WINDOW_EARLY = 1;
+  localparam int WINDOW_EARLY = FIFO_CROSSING;
   localparam int WINDOW_LATE = 4;
 
   // Clocks and resets
@@ -187,6 +187,7 @@ module anatase_ltc_tb;
   bit monitor_on = 0;
   bit ready_level = 1;
   bit ready_random = 0;
+  bit hold_next_summary = 0;
   longint ready_low_at = -1000;
   bit presented = 0;
   logic [63:0] presented_data;
@@ -202,8 +203,16 @@ module anatase_ltc_tb;
     logic ready;
     longint ts;
     event_t e;
+
+    // Stall on a summary, so that the turn order after the stall is known
+    if (hold_next_summary && monitor_on && evt_valid && evt_data[63:62] == 2'b10) begin
+      ready_level = 0;
+      hold_next_summary = 0;
+    end
     ready = ready_level && (!ready_random || $urandom_range(3) != 0);
-    evt_ready <= ready;
+
+    // Change evt_ready late in the cycle, after the falling edge, which the interface allows
+    evt_ready <= #(core_period / 4) ready;
     if (!ready) ready_low_at = now();
     if (!monitor_on) begin
       presented = 0;
@@ -432,6 +441,11 @@ module anatase_ltc_tb;
     end
     sb.finish_bank(b, all_entries);
     $display("[%0t] bank %0d: %0d records, %s", $realtime, b, total, all_entries ? "all entries compared" : "pointer and last entry compared");
+  endtask
+
+  // Every bank in full
+  task automatic check_banks();
+    for (int b = 0; b < 8; b++) check_bank(b, 1);
   endtask
 
   // Reset and start-up

@@ -6,6 +6,10 @@ import ltc_model_pkg::*;
 
 typedef logic [36:0] word_t;
 
+// A word is driven half a receive cycle before the edge that stores it, and is read after
+// two synchronizer edges, so its timestamp is at least two after the cycle it was driven in
+localparam int FIFO_CROSSING = 2;
+
 typedef struct {
   logic [63:0] data;
   longint shown;
@@ -153,6 +157,7 @@ class ltc_scoreboard;
       int details[2] = '{0, 0};
       bit flag_detail = 0;
       bit flag_set = 0;
+      bit detail_seen[string];
       for (int d = 0; d < 2; d++) begin
         summary_total[d] = 0;
         summary_saturated[d] = 0;
@@ -203,7 +208,14 @@ class ltc_scoreboard;
             fail($sformatf("%s: summary %h LTSSM state %0d never reached", phase, e.data, e.data[33:31]));
         end else if (e.data[63:62] == 2'b01) begin
           int lowest = -1;
+          string key = $sformatf("%0d %0d %0d", d, code, e.ts);
           details[d]++;
+
+          // Window timestamps of one direction rise from window to window, so a slot's detail
+          // event never repeats a timestamp
+          if (detail_seen.exists(key))
+            fail($sformatf("%s: detail %h repeats slot %0d of direction %0d at window timestamp %0d", phase, e.data, code, d, e.ts));
+          detail_seen[key] = 1;
           if (e.data[35:24] != 0) fail($sformatf("%s: detail %h has nonzero reserved bits", phase, e.data));
           if (code >= slots) fail($sformatf("%s: detail %h names slot %0d", phase, e.data, code));
           if (lanes == 0) fail($sformatf("%s: detail %h has an empty lane mask", phase, e.data));
@@ -338,6 +350,10 @@ class ltc_scoreboard;
                            b, e % 256, lane, first));
         end
       end
+
+      // The last entry holds its lane's newest record
+      if (!all_entries)
+        while (model.lanes[d][lane].records.size() > 1) void'(model.lanes[d][lane].records.pop_front());
       while (model.lanes[d][lane].records.size() > 0) begin
         hist_t h = model.lanes[d][lane].records.pop_front();
         if (record_matches(record, h, h.record[120] ? length_slack[d][lane] : 0)) begin
@@ -345,8 +361,8 @@ class ltc_scoreboard;
           ts = full_ts(record[23:0], time_now);
           if (ts < last_record_ts[d][lane])
             fail($sformatf("bank %0d entry %0d: timestamp %0d earlier than the lane's previous %0d", b, e % 256, ts, last_record_ts[d][lane]));
-          if (!near(ts, h.time_seen, 3, 16))
-            fail($sformatf("bank %0d entry %0d: timestamp %0d, first set seen near %0d", b, e % 256, ts, h.time_seen));
+          if (ts < h.time_seen + FIFO_CROSSING || ts > h.time_seen + 16)
+            fail($sformatf("bank %0d entry %0d: timestamp %0d, first set's last word driven at %0d", b, e % 256, ts, h.time_seen));
           last_record_ts[d][lane] = ts;
           break;
         end

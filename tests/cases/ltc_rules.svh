@@ -74,6 +74,8 @@ function automatic void eq_rules(ref rule_t slot_rules[64]);
   slot_rules[14] = rule(0, 8'hFF, 7, 8'd0, T_TS2, S_POLL_CONFIG);
   slot_rules[15] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_CONFIG);
   slot_rules[16] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_POLL_CONFIG);
+  slot_rules[17] = rule(0, 8'hFF, 7, 8'd0, T_EIOS, S_IDLE);
+  slot_rules[18] = rule(0, 8'hFF, 7, 8'd0, T_EIOS, S_L0);
 endfunction
 
 // Set type expected in each state, for the lagging-lane case

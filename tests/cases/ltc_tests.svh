@@ -28,8 +28,7 @@ task automatic test_workload();
   if (overflow_total() != 0) fail($sformatf("%0d words lost at full receive FIFOs", overflow_total()));
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  for (int b = 1; b < 8; b++) check_bank(b, 0);
+  check_banks();
 endtask
 
 function automatic int overflow_byte_sum(logic [31:0] value);
@@ -94,9 +93,7 @@ task automatic test_saturation();
   check_events("saturation");
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  check_bank(4, 1);
-  for (int b = 1; b < 8; b++) if (b != 4) check_bank(b, 0);
+  check_banks();
 endtask
 
 function automatic int overflow_total_dir(int d);
@@ -207,8 +204,7 @@ task automatic test_reset_core();
   check_events("after core reset");
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  check_bank(5, 1);
+  check_banks();
 endtask
 
 // Lanes of a direction take the same words at the same edges, so they lose the same number
@@ -295,7 +291,7 @@ task automatic test_reset_rx(int d);
   check_events(name);
   disarm(0);
   disarm(1);
-  for (int b = 0; b < 8; b++) check_bank(b, b % 4 == 0);
+  check_banks();
 endtask
 
 // APB reset alone, with a transfer in flight and traffic running
@@ -341,8 +337,7 @@ task automatic test_reset_apb();
   check_events("reset_apb");
   disarm(0);
   disarm(1);
-  check_bank(1, 1);
-  check_bank(6, 1);
+  check_banks();
 endtask
 
 // Coefficient legality against FS and LF, and the rule slot_rules access rules
@@ -425,8 +420,61 @@ task automatic test_equalization();
   check_events("equalization exits", 0, 1);
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  check_bank(7, 1);
+  test_entry_phases(link);
+
+  // Many short runs here: two banks in full keep the readout short
+  for (int b = 0; b < 8; b++) check_bank(b, b == 0 || b == 7);
+endtask
+
+// Short trainings, each a word later, until the first sets of Configuration and of Electrical
+// Idle have met every window phase. A set's summary latency is its wait for the window plus a
+// fixed part, so four different latencies mean four different arrival phases.
+task automatic test_entry_phases(logic [7:0] link);
+  int latencies[2][2][$];
+  int trials = 0;
+  bit covered = 0;
+  $display("[%0t] equalization: entries to Configuration and Electrical Idle at every window phase", $realtime);
+  while (!covered && trials < 24) begin
+    arm(0);
+    arm(1);
+
+    // Direction B trails by 40 words, so that no summary of A waits behind one of B
+    for (int d = 0; d < 2; d++) begin
+      stim.all_idle(d, trials % 9 + 40 * d);
+      stim.all_ts(d, 1, 8'hF7, 0, 1);
+      stim.all_ts(d, 2, 8'hF7, 0, 1);
+      stim.all_ts(d, 1, link, 1, 1);
+      stim.all_data(d, 1);
+      for (int l = 0; l < 8; l++) stim.push_ts(d, l, eios_set());
+    end
+    wait_rx();
+
+    // Record the latency of the summaries of the two entries
+    foreach (sb.events[i]) begin
+      logic [63:0] e = sb.events[i].data;
+      int latency = int'(sb.events[i].shown - sb.events[i].ts);
+      int target = e[50:44] == 7'd15 ? 0 : e[50:44] == 7'd17 ? 1 : -1;
+      if (e[63:62] != 2'b10 || target < 0) continue;
+      if (!(latency inside {latencies[e[61]][target]})) latencies[e[61]][target].push_back(latency);
+    end
+    check_events($sformatf("entry phases %0d", trials));
+    disarm(0);
+    disarm(1);
+    trials++;
+    covered = 1;
+    for (int d = 0; d < 2; d++)
+      for (int t = 0; t < 2; t++)
+        if (latencies[d][t].size() < 4) covered = 0;
+  end
+  for (int d = 0; d < 2; d++)
+    for (int t = 0; t < 2; t++) begin
+      $display("  entry phases: first %s set of direction %s seen in %0d window phases",
+               t ? "Electrical Idle" : "Configuration", d ? "B" : "A", latencies[d][t].size());
+      if (latencies[d][t].size() < 4)
+        fail($sformatf("the first %s set of direction %0d reached only %0d window phases in %0d trials",
+                       t ? "Electrical Idle" : "Configuration", d, latencies[d][t].size(), trials));
+    end
+  $display("[%0t] equalization: entry phases covered in %0d trials", $realtime, trials);
 endtask
 
 // Skewed lanes, one lagging lane, and real disagreements
@@ -485,7 +533,7 @@ task automatic test_cross_lane();
   check_events("direction disagreement");
   disarm(0);
   disarm(1);
-  for (int b = 0; b < 8; b++) check_bank(b, 0);
+  check_banks();
   test_window_times();
 endtask
 
@@ -579,8 +627,7 @@ task automatic test_timeouts();
   check_events("long timeout");
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  check_bank(4, 1);
+  check_banks();
 endtask
 
 // History readout against record writes, and disarm corner cases
@@ -625,7 +672,7 @@ task automatic test_history();
   for (int b = 0; b < 4; b++) begin
     sb.time_now = now();
     sb.drop_overwritten(b);
-    check_bank(b, b == 0);
+    check_bank(b, 1);
     for (int l = 2 * b; l < 2 * b + 2; l++) sb.length_slack[0][l] = 24;
   end
 
@@ -657,9 +704,24 @@ task automatic test_history();
 endtask
 
 int turn_checks = 0;
+int stalls = 0;
 
-// Release evt_ready after a stall; with both directions pending, the two summaries after
-// the held one take turns, starting with the direction that did not go last
+// Stall the stream on the next summary presented, so that the held event is a summary
+task automatic stall_on_summary(int cycles);
+  int waited = 0;
+  hold_next_summary = 1;
+  while (ready_level && waited < 400) begin
+    core_cycles(1);
+    waited++;
+  end
+  hold_next_summary = 0;
+  ready_level = 0;
+  stalls++;
+  core_cycles(cycles);
+endtask
+
+// Release evt_ready after a stall. With both directions pending, the held summary went last,
+// so the next summary is the other direction's and the one after it the held one's.
 task automatic release_ready();
   int held_index = sb.events.size();
   bit held = evt_valid && presented && presented_data[63:62] == 2'b10;
@@ -711,15 +773,15 @@ task automatic test_backpressure();
   wait_rx();
   check_events("six slots");
 
-  $display("[%0t] backpressure: evt_ready low for 10 to 100 cycles", $realtime);
+  $display("[%0t] backpressure: evt_ready low for 30 to 100 cycles from a summary", $realtime);
   for (int d = 0; d < 2; d++) begin
     stim.all_ts(d, 1, 8'h06, 1, 250);
     stim.all_ts(d, 2, 8'h06, 1, 20);
   end
   while (stim.busy(0) || stim.busy(1)) begin
-    ready_level = 0;
-    core_cycles($urandom_range(10, 100));
+    stall_on_summary($urandom_range(30, 100));
     release_ready();
+    $display("[%0t] backpressure: stall %0d released, %0d turn orders checked", $realtime, stalls, turn_checks);
     core_cycles($urandom_range(150, 300) - 40);
   end
   wait_rx();
@@ -729,22 +791,30 @@ task automatic test_backpressure();
   ready_random = 1;
   for (int d = 0; d < 2; d++) stim.all_ts(d, 1, 8'h07, 1, 40);
   wait_rx();
-  ready_random = 0;
   check_events("random ready", 0, 1);
+
+  // Bursts of one set a lane let the queue run empty, so that entries arrive behind a held detail
+  $display("[%0t] backpressure: random evt_ready, queue running empty between bursts", $realtime);
+  for (int i = 0; i < 40; i++)
+    for (int d = 0; d < 2; d++) begin
+      stim.all_ts(d, 1, 8'(8'h40 + i), 1, 1);
+      stim.all_idle(d, 8 + i % 16);
+    end
+  wait_rx();
+  ready_random = 0;
+  check_events("random ready, short bursts", 0, 1);
 
   $display("[%0t] backpressure: evt_ready low for 1000 cycles", $realtime);
   for (int d = 0; d < 2; d++) stim.all_ts(d, 1, 8'h08, 1, 260);
-  ready_level = 0;
-  core_cycles(1000);
+  stall_on_summary(1000);
   release_ready();
   wait_rx();
-  $display("[%0t] backpressure: turns checked after %0d stalls", $realtime, turn_checks);
-  if (turn_checks < 2) fail($sformatf("turns checked after only %0d stalls", turn_checks));
+  $display("[%0t] backpressure: turn order checked after %0d of %0d stalls", $realtime, turn_checks, stalls);
+  if (turn_checks < 4) fail($sformatf("turn order checked after only %0d of %0d stalls", turn_checks, stalls));
   check_events("long stall", 0, 1);
   disarm(0);
   disarm(1);
-  check_bank(2, 1);
-  check_bank(4, 1);
+  check_banks();
 endtask
 
 // SKP lengths, short sets and the rule lane queue
@@ -812,6 +882,5 @@ task automatic test_skp();
   latency_on = 1;
   disarm(0);
   disarm(1);
-  check_bank(0, 1);
-  check_bank(4, 1);
+  check_banks();
 endtask
