@@ -448,11 +448,18 @@ pending.
 
 Detail events are staged in one holding register for each engine and
 direction. The holders are written as the phases are evaluated and drained
-into the queue at up to four a cycle, one into each queue macro, so a burst
-of violations in one phase is kept. A detail event that finds its holder
-still full, or the queue full, is dropped, counted in ``DETAIL_DROPS`` and
-flagged in the next event that leaves. The order of detail events is free;
-each carries its rule slot, lane mask and window timestamp.
+into the queue at up to four a cycle, so a burst of violations in one phase
+is kept. Any full holder may take any of the four queue write ports. The
+holders are served in round-robin order, starting after the fourth holder
+drained in the last cycle that drained four, and the first four full
+holders in that order take ports 0 to 3. No port idles while a holder
+waits, whatever the alignment of the two directions' sets to the windows,
+neither direction is served first, and a full holder waits at most
+``RULE_ENGINES / 2 - 1`` cycles. A detail event that finds its holder still
+full and not draining, or the queue full, is dropped, counted in
+``DETAIL_DROPS`` and flagged in the next event that leaves. The order of
+detail events is free; each carries its rule slot, lane mask and window
+timestamp.
 
 Latency
 ~~~~~~~

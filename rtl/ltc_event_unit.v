@@ -32,6 +32,21 @@ module ltc_event_unit #(
     localparam HOLDER_BITS = 42;
     localparam ENTRY_BITS = 47;
     localparam DROP_SOURCES = HOLDERS + 4;
+    localparam SCAN_LEVELS = (HOLDERS > 16) ? 6 : 5;
+
+    integer i;
+
+    // Add two counts that saturate at four, bit k of each meaning at least k + 1
+    function [3:0] count_sum;
+        input [3:0] a;
+        input [3:0] b;
+        begin
+            count_sum[0] = a[0] | b[0];
+            count_sum[1] = a[1] | b[1] | (a[0] & b[0]);
+            count_sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+            count_sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+        end
+    endfunction
 
     // A holder keeps {phase, mask, value, time}, and a queue entry puts the
     // direction and engine above it
@@ -39,7 +54,7 @@ module ltc_event_unit #(
     // Detail holders
 
     wire [HOLDERS-1:0]             holder_valid;
-    wire [HOLDERS*HOLDER_BITS-1:0] holder_data;
+    wire [HOLDERS*ENTRY_BITS-1:0]  holder_entry;
     reg  [HOLDERS-1:0]             holder_grant;
     reg  [3:0]                     port_request;
     reg  [HOLDERS-1:0]             holder_drop;
@@ -48,6 +63,7 @@ module ltc_event_unit #(
     generate
         for (h = 0; h < HOLDERS; h = h + 1) begin : g_holder
             localparam D = h / RULE_ENGINES;
+            localparam ENGINE = h % RULE_ENGINES;
 
             reg                   valid;
             reg [HOLDER_BITS-1:0] data;
@@ -68,19 +84,77 @@ module ltc_event_unit #(
             end
 
             assign holder_valid[h] = valid;
-            assign holder_data[h*HOLDER_BITS +: HOLDER_BITS] = data;
+            assign holder_entry[h*ENTRY_BITS +: ENTRY_BITS] = {D[0], ENGINE[3:0], data};
         end
     endgenerate
 
-    // Grant the lowest full holder of each queue port
-    integer i;
+    // Order the full holders for the drain
+    // Any holder may take any queue port. The order is round-robin, holders
+    // from the pointer up and then those below it, so that neither direction
+    // is served first by rule.
+    reg  [HOLDERS-1:0] priority_mask;
+
+    wire [2*HOLDERS-1:0] order_valid = {holder_valid & ~priority_mask, holder_valid & priority_mask};
+
+    // Count the full holders up to each place, saturating at four
+    // The total over the whole order is not needed.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [4*2*HOLDERS*(SCAN_LEVELS+1)-1:0] order_count;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    genvar level;
+    genvar n;
+    generate
+        for (n = 0; n < 2*HOLDERS; n = n + 1) begin : g_order_leaf
+            assign order_count[4*n +: 4] = {3'd0, order_valid[n]};
+        end
+        for (level = 1; level <= SCAN_LEVELS; level = level + 1) begin : g_scan
+            localparam SPAN = 1 << (level - 1);
+            localparam BELOW = 4*2*HOLDERS*(level - 1);
+            localparam HERE = 4*2*HOLDERS*level;
+
+            for (n = 0; n < 2*HOLDERS; n = n + 1) begin : g_node
+                if (n >= SPAN) begin : g_sum
+                    assign order_count[HERE + 4*n +: 4] = count_sum(order_count[BELOW + 4*n +: 4], order_count[BELOW + 4*(n - SPAN) +: 4]);
+                end else begin : g_copy
+                    assign order_count[HERE + 4*n +: 4] = order_count[BELOW + 4*n +: 4];
+                end
+            end
+        end
+    endgenerate
+
+    // Rank each holder by the full holders ahead of it, and give rank k port k
+    wire [4*2*HOLDERS-1:0] order_ahead = {order_count[4*2*HOLDERS*SCAN_LEVELS +: 4*(2*HOLDERS-1)], 4'd0};
+
+    reg [4*HOLDERS-1:0] holder_port;
+    reg [HOLDERS-1:0]   last_grant;
+    reg [HOLDERS-1:0]   mask_next;
+    reg [3:0]           ahead;
+    reg                 beyond;
 
     always @(*) begin
-        port_request = 4'd0;
         for (i = 0; i < HOLDERS; i = i + 1) begin
-            holder_grant[i] = holder_valid[i] & ~port_request[(i % RULE_ENGINES) % 4];
-            port_request[(i % RULE_ENGINES) % 4] = port_request[(i % RULE_ENGINES) % 4] | holder_valid[i];
+            ahead = priority_mask[i] ? order_ahead[4*i +: 4] : order_ahead[4*(HOLDERS + i) +: 4];
+            holder_grant[i] = holder_valid[i] & ~ahead[3];
+            holder_port[4*i +: 4] = {4{holder_valid[i]}} & {ahead[2] & ~ahead[3], ahead[1] & ~ahead[2], ahead[0] & ~ahead[1], ~ahead[0]};
+            last_grant[i] = holder_port[4*i + 3];
         end
+    end
+
+    // Move the pointer past the fourth grant; with fewer, every full holder drained
+    always @(*) begin
+        beyond = 1'b0;
+        for (i = 0; i < HOLDERS; i = i + 1) begin
+            mask_next[i] = beyond;
+            beyond = beyond | last_grant[i];
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (core_reset)
+            priority_mask <= {HOLDERS{1'b0}};
+        else if (|last_grant)
+            priority_mask <= mask_next;
     end
 
     always @(*) begin
@@ -91,16 +165,17 @@ module ltc_event_unit #(
     // Collect each port's entry
     reg [4*ENTRY_BITS-1:0] port_select;
 
-    reg [ENTRY_BITS-1:0]   holder_entry;
-    integer                engine;
+    integer                port;
 
     always @(*) begin
         port_select = {4*ENTRY_BITS{1'b0}};
+        port_request = 4'd0;
         for (i = 0; i < HOLDERS; i = i + 1) begin
-            engine = i % RULE_ENGINES;
-            holder_entry = {i >= RULE_ENGINES, engine[3:0], holder_data[i*HOLDER_BITS +: HOLDER_BITS]};
-            port_select[(engine % 4)*ENTRY_BITS +: ENTRY_BITS] = port_select[(engine % 4)*ENTRY_BITS +: ENTRY_BITS] |
-                ({ENTRY_BITS{holder_grant[i]}} & holder_entry);
+            for (port = 0; port < 4; port = port + 1) begin
+                port_request[port] = port_request[port] | holder_port[4*i + port];
+                port_select[port*ENTRY_BITS +: ENTRY_BITS] = port_select[port*ENTRY_BITS +: ENTRY_BITS] |
+                    ({ENTRY_BITS{holder_port[4*i + port]}} & holder_entry[i*ENTRY_BITS +: ENTRY_BITS]);
+            end
         end
     end
 
@@ -133,28 +208,22 @@ module ltc_event_unit #(
     reg  [9:0] queue_count;
     wire       queue_read;
 
-    // Pack the granted ports into consecutive entries
-    wire [1:0] port_offset0 = 2'd0;
-    wire [1:0] port_offset1 = {1'b0, port_valid[0]};
-    wire [1:0] port_offset2 = {port_valid[0] & port_valid[1], port_valid[0] ^ port_valid[1]};
-    wire [1:0] port_offset3 = port_offset2 + {1'b0, port_valid[2]};
-    wire [7:0] port_offset = {port_offset3, port_offset2, port_offset1, port_offset0};
-
     // Free entries, counted up to four
     wire [2:0] queue_room = (queue_count <= 10'd508) ? 3'd4 : 3'd0 - queue_count[2:0];
 
     reg  [3:0] port_write;
     reg  [3:0] queue_drop;
 
+    // Ports fill from port 0 up, so port i is entry i past the tail
     always @(*) begin
         for (i = 0; i < 4; i = i + 1) begin
-            port_write[i] = port_valid[i] & ({1'b0, port_offset[2*i +: 2]} < queue_room);
+            port_write[i] = port_valid[i] & (i < queue_room);
             queue_drop[i] = port_valid[i] & ~port_write[i];
         end
     end
 
     // Count writes from the port flags to keep the count update short
-    wire [2:0] port_total = {1'b0, port_offset3} + {2'd0, port_valid[3]};
+    wire [2:0] port_total = {port_valid[3], port_valid[1] & ~port_valid[3], (port_valid[0] & ~port_valid[1]) | (port_valid[2] & ~port_valid[3])};
     wire [2:0] write_count = (port_total < queue_room) ? port_total : queue_room;
 
     // Route each entry to its macro
@@ -168,7 +237,7 @@ module ltc_event_unit #(
         ram_write = 4'd0;
         ram_write_data = {4*64{1'b0}};
         for (i = 0; i < 4; i = i + 1) begin
-            port_macro = queue_tail[1:0] + port_offset[2*i +: 2];
+            port_macro = queue_tail[1:0] + i[1:0];
             for (q = 0; q < 4; q = q + 1) begin
                 if (port_macro == q[1:0]) begin
                     ram_write[q] = ram_write[q] | port_write[i];
