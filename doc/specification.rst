@@ -510,10 +510,11 @@ History bank
 Bank ``4d + p`` holds lanes ``2p`` and ``2p + 1`` of direction *d* in one
 ``fakeram_256x128``. It writes at most one record a cycle, at its write
 pointer, and wraps after entry 255. When both formers of the pair hold a
-record, the lower lane goes first, then the other. The bank's clock gate
-enable is the OR of the two formers' record flag registers and the pending
-APB read, so the bank is clocked from the cycle after a record flag is
-registered, and the record wires run to the SRAM with no register stage.
+record, the lower lane goes first, then the other. The bank is clocked in
+every cycle in which a record flag or an APB read request is up, so a
+record is written in the cycle after its flag is registered, and the record
+wires run to the SRAM with no register stage. The bank's gate enable
+register is described under the clock plan.
 
 An APB read of word 0 of a history entry reads the whole 128-bit record in
 a cycle without a write, and copies it into a holding register. Words 1 to 3
@@ -543,14 +544,15 @@ receive FIFOs store every valid word. When the arm bit is cleared:
    checked like any others.
 #. Each decoder discards a partial block, and each former closes its open
    run and raises its record flag with the open-at-disarm flag set.
-#. The lane group's clock gate closes once the group is disarmed, flushed
-   and closed, every record flag is clear and no set record is in flight.
-   The rule region's gate closes once every lane group has closed, every
-   rule lane queue is empty and the last window's results have been passed
-   to the event unit.
+#. The lane group's clock gate closes a cycle after the group is
+   disarmed, flushed and closed, every record flag is clear and no set
+   record is in flight. The rule region's gate closes a cycle after every
+   lane group has closed, every rule lane queue is empty and the last
+   window's results have been passed to the event unit.
 
+The lane groups act on the arm bits one cycle after ``CONTROL`` is written.
 Arming a direction again while it is still flushing or closing takes
-effect at once; the runs closed by the disarm stay closed.
+effect then; the runs closed by the disarm stay closed.
 
 Clocks, resets and modes
 ------------------------
@@ -661,13 +663,13 @@ built below the gates.
      - Gates
    * - lane group (A lanes 0 to 3, A 4 to 7, B 0 to 3, B 4 to 7)
      - the direction is armed, flushing or closing, or the group still has
-       a record flag or set in flight
+       a word, record flag or set in flight
      - 4
    * - rule and LTSSM region
      - any lane group is open, or a rule lane or the summary former is busy
      - 1
    * - history bank
-     - a record flag of the lane pair, or a pending APB read
+     - a record flag of the lane pair, a run ending, or an APB read
      - 8
    * - event queue, stream and registers
      - local gates from synthesis
@@ -677,11 +679,35 @@ The latency budget at the slow corner is 190 ps from the pin to a regional
 gate's clock input, 35 ps through the gate and 100 ps for the leaf tree,
 which leaves 25 ps of the 350 ps cap. The event region has its own spur.
 Nearer regions are padded on the trunk so that all regions land within the
-80 ps skew target. A regional enable comes straight from a register. The
-gate sees the clock about 135 ps before the registers that launch the
-enable, so the enable has about 720 ps at the slow corner after uncertainty
-and 5% OCV. A bank's enable is the former's record flag register itself,
-up to about 200 um from the gate.
+80 ps skew target.
+
+Each regional enable comes straight from one register on the ungated
+``core_clk``, ORed only with the reset's gate override. The gate sees the
+clock about 135 ps before the registers that launch the enable, so the
+enable has about 720 ps at the slow corner after uncertainty and 5% OCV.
+The wide OR of a region's conditions ends at the enable register's input,
+which is formed a cycle ahead of the cycle that needs the clock:
+
+* A lane group acts on its own copy of the arm bit, one cycle behind the
+  register block, and its enable register takes the register block's arm
+  bit with the group's own conditions. Every other condition rises only on
+  a clock edge that the gate passes, so the register holds the gate open
+  for one cycle after the group goes idle. A receive reset that reaches a
+  closed group opens it a cycle after the reset has crossed, which only
+  delays the pointer clear of an idle group.
+* The rule region's enable register takes the four lane group enable
+  registers, a set arriving or queued in a rule lane, a pending timeout or
+  a running timer, and the linger count when it will still be nonzero in
+  the next cycle. A set arrives at least a cycle after its group's enable
+  register rises.
+* A bank's enable register takes, from each of its two formers, a run that
+  ends in this cycle or a record flag that is up, and the next value of the
+  bank's read request from the register block. The bank is therefore
+  clocked in every cycle in which a flag or a read request is up, and for
+  one cycle after the last record leaves. The formers are up to about
+  200 um from the bank's enable register.
+
+``STATUS`` reports the lane group and rule region enable registers.
 
 The receive clocks enter in the middle of their PHY pin spans and serve
 only their own band. ``apb_clk`` serves the APB interface near its pins.

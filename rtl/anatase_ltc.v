@@ -116,6 +116,7 @@ module anatase_ltc #(
     wire [15:0]      record_flag;
     wire [16*128-1:0] record_data;
     wire [15:0]      record_taken;
+    wire [15:0]      record_wake;
     wire [16*8-1:0]  overflow_count;
     wire [3:0]       group_active;
 
@@ -141,6 +142,7 @@ module anatase_ltc #(
         .record_flag     (record_flag[3:0]),
         .record_data     (record_data[4*128-1:0]),
         .record_taken    (record_taken[3:0]),
+        .record_wake     (record_wake[3:0]),
         .overflow_count  (overflow_count[4*8-1:0]),
         .active          (group_active[0])
     );
@@ -167,6 +169,7 @@ module anatase_ltc #(
         .record_flag     (record_flag[7:4]),
         .record_data     (record_data[8*128-1:4*128]),
         .record_taken    (record_taken[7:4]),
+        .record_wake     (record_wake[7:4]),
         .overflow_count  (overflow_count[8*8-1:4*8]),
         .active          (group_active[1])
     );
@@ -193,6 +196,7 @@ module anatase_ltc #(
         .record_flag     (record_flag[11:8]),
         .record_data     (record_data[12*128-1:8*128]),
         .record_taken    (record_taken[11:8]),
+        .record_wake     (record_wake[11:8]),
         .overflow_count  (overflow_count[12*8-1:8*8]),
         .active          (group_active[2])
     );
@@ -219,6 +223,7 @@ module anatase_ltc #(
         .record_flag     (record_flag[15:12]),
         .record_data     (record_data[16*128-1:12*128]),
         .record_taken    (record_taken[15:12]),
+        .record_wake     (record_wake[15:12]),
         .overflow_count  (overflow_count[16*8-1:12*8]),
         .active          (group_active[3])
     );
@@ -273,6 +278,7 @@ module anatase_ltc #(
 
     // History banks: bank 4*d+p holds lanes 2p and 2p+1 of direction d
     wire [7:0]       bank_read_request;
+    wire [7:0]       bank_read_next;
     wire [7:0]       bank_read_entry;
     wire [7:0]       bank_read_ack;
     wire [8*128-1:0] bank_read_data;
@@ -286,7 +292,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[1:0]),
         .record_data     (record_data[2*128-1:0]),
         .record_taken    (record_taken[1:0]),
+        .record_wake     (record_wake[1:0]),
         .read_request    (bank_read_request[0]),
+        .read_wake       (bank_read_next[0]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[0]),
         .read_data       (bank_read_data[1*128-1:0*128]),
@@ -301,7 +309,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[3:2]),
         .record_data     (record_data[4*128-1:2*128]),
         .record_taken    (record_taken[3:2]),
+        .record_wake     (record_wake[3:2]),
         .read_request    (bank_read_request[1]),
+        .read_wake       (bank_read_next[1]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[1]),
         .read_data       (bank_read_data[2*128-1:1*128]),
@@ -316,7 +326,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[5:4]),
         .record_data     (record_data[6*128-1:4*128]),
         .record_taken    (record_taken[5:4]),
+        .record_wake     (record_wake[5:4]),
         .read_request    (bank_read_request[2]),
+        .read_wake       (bank_read_next[2]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[2]),
         .read_data       (bank_read_data[3*128-1:2*128]),
@@ -331,7 +343,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[7:6]),
         .record_data     (record_data[8*128-1:6*128]),
         .record_taken    (record_taken[7:6]),
+        .record_wake     (record_wake[7:6]),
         .read_request    (bank_read_request[3]),
+        .read_wake       (bank_read_next[3]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[3]),
         .read_data       (bank_read_data[4*128-1:3*128]),
@@ -346,7 +360,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[9:8]),
         .record_data     (record_data[10*128-1:8*128]),
         .record_taken    (record_taken[9:8]),
+        .record_wake     (record_wake[9:8]),
         .read_request    (bank_read_request[4]),
+        .read_wake       (bank_read_next[4]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[4]),
         .read_data       (bank_read_data[5*128-1:4*128]),
@@ -361,7 +377,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[11:10]),
         .record_data     (record_data[12*128-1:10*128]),
         .record_taken    (record_taken[11:10]),
+        .record_wake     (record_wake[11:10]),
         .read_request    (bank_read_request[5]),
+        .read_wake       (bank_read_next[5]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[5]),
         .read_data       (bank_read_data[6*128-1:5*128]),
@@ -376,7 +394,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[13:12]),
         .record_data     (record_data[14*128-1:12*128]),
         .record_taken    (record_taken[13:12]),
+        .record_wake     (record_wake[13:12]),
         .read_request    (bank_read_request[6]),
+        .read_wake       (bank_read_next[6]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[6]),
         .read_data       (bank_read_data[7*128-1:6*128]),
@@ -391,7 +411,9 @@ module anatase_ltc #(
         .record_flag     (record_flag[15:14]),
         .record_data     (record_data[16*128-1:14*128]),
         .record_taken    (record_taken[15:14]),
+        .record_wake     (record_wake[15:14]),
         .read_request    (bank_read_request[7]),
+        .read_wake       (bank_read_next[7]),
         .read_entry      (bank_read_entry),
         .read_ack        (bank_read_ack[7]),
         .read_data       (bank_read_data[8*128-1:7*128]),
@@ -477,6 +499,7 @@ module anatase_ltc #(
         .detail_drop_count (detail_drop_count),
         .overflow_count    (overflow_count),
         .bank_read_request (bank_read_request),
+        .bank_read_next    (bank_read_next),
         .bank_read_entry   (bank_read_entry),
         .bank_read_ack     (bank_read_ack),
         .bank_read_data    (bank_read_data),

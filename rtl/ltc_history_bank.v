@@ -8,7 +8,9 @@ module ltc_history_bank (
     input  wire [1:0]   record_flag,
     input  wire [255:0] record_data,
     output wire [1:0]   record_taken,
+    input  wire [1:0]   record_wake,
     input  wire         read_request,
+    input  wire         read_wake,
     input  wire [7:0]   read_entry,
     output reg          read_ack,
     output wire [127:0] read_data,
@@ -16,11 +18,22 @@ module ltc_history_bank (
 );
 
     // Regional clock gate
+    // The enable register takes each former's ending run or held flag and the
+    // read request's next value, so it is up in every cycle with a flag or a
+    // request, and for one cycle after a record leaves.
     wire bank_clk;
+    reg  clock_open;
+
+    always @(posedge core_clk) begin
+        if (core_reset)
+            clock_open <= 1'b0;
+        else
+            clock_open <= record_wake[0] | record_wake[1] | read_wake;
+    end
 
     ltc_clock_gate u_clock_gate (
         .clk         (core_clk),
-        .enable      (record_flag[0] | record_flag[1] | read_request | core_gate_force),
+        .enable      (clock_open | core_gate_force),
         .test_enable (scan_en),
         .gclk        (bank_clk)
     );

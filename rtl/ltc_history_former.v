@@ -14,7 +14,8 @@ module ltc_history_former #(
     input  wire [23:0]  set_time,
     output reg          record_flag,
     output wire [127:0] record_data,
-    input  wire         record_taken
+    input  wire         record_taken,
+    output wire         record_wake
 );
 
     localparam [0:0] DIRECTION_BIT = DIRECTION[0];
@@ -96,6 +97,9 @@ module ltc_history_former #(
         if (load_second)
             second_record <= ended_record;
     end
+
+    // Tell the bank a cycle ahead that a record may wait
+    assign record_wake = run_ends | record_flag;
 
     // Insert the fixed fields
     assign record_data = {first_record[116:114], DIRECTION_BIT, LANE_NUMBER, first_record[113:112], 7'd0, first_record[111:0]};

@@ -25,8 +25,9 @@ module ltc_lane_group #(
     output wire [3:0]   record_flag,
     output wire [511:0] record_data,
     input  wire [3:0]   record_taken,
+    output wire [3:0]   record_wake,
     output wire [31:0]  overflow_count,
-    output wire         active
+    output reg          active
 );
 
     wire       group_clk;
@@ -43,6 +44,7 @@ module ltc_lane_group #(
     wire [3:0] lane_empty;
     wire [3:0] lane_busy;
 
+    reg        armed_local;
     reg        armed_previous;
     reg        flushing;
     reg        closing;
@@ -90,19 +92,24 @@ module ltc_lane_group #(
     assign read_hold = hold_request | (settle_count != 3'd0);
 
     // Arm, flush and close
+    // The group acts on its own copy of the arm bit, a cycle behind the
+    // register block, so that the gate enable register sees each arm edge a
+    // cycle before the group's registers need a clock for it.
     assign all_empty = &lane_empty;
-    assign arm_start = armed & ~armed_previous;
-    assign disarm = ~armed & armed_previous;
-    assign flush_done = flushing & ~armed & all_empty & (empty_cycles == 4'd15);
+    assign arm_start = armed_local & ~armed_previous;
+    assign disarm = ~armed_local & armed_previous;
+    assign flush_done = flushing & ~armed_local & all_empty & (empty_cycles == 4'd15);
 
     always @(posedge core_clk) begin
         if (core_reset) begin
+            armed_local <= 1'b0;
             armed_previous <= 1'b0;
             flushing <= 1'b0;
             closing <= 1'b0;
             close_runs <= 1'b0;
         end else begin
-            armed_previous <= armed;
+            armed_local <= armed;
+            armed_previous <= armed_local;
             closing <= flush_done;
             close_runs <= arm_start | closing;
             if (arm_start | flush_done)
@@ -121,10 +128,22 @@ module ltc_lane_group #(
 
     // Regional clock gate
     // The previous arm bit covers the cycle before the flush starts, so that
-    // active never drops between disarm and flush. The receive reset opens the
-    // gate so that the read pointers follow the write pointers to 0 even while
-    // the group is closed.
-    assign active = armed | armed_previous | flushing | closing | close_runs | rx_reset_core | ~all_empty | (|record_flag) | (|lane_busy);
+    // the group never closes between disarm and flush. The receive reset opens
+    // the gate so that the read pointers follow the write pointers to 0 even
+    // while the group is closed.
+    wire busy = armed_local | armed_previous | flushing | closing | close_runs | rx_reset_core | ~all_empty | (|record_flag) | (|lane_busy);
+
+    // Register the enable a cycle ahead of the group's need
+    // The register block's arm bit leads the group's copy. Every other busy
+    // term rises only on an edge that the gate passes, except the receive
+    // reset, which opens a closed group a cycle late; that only delays the
+    // pointer clear of an idle group.
+    always @(posedge core_clk) begin
+        if (core_reset)
+            active <= 1'b0;
+        else
+            active <= armed | busy;
+    end
 
     ltc_clock_gate u_clock_gate (
         .clk         (core_clk),
@@ -197,7 +216,8 @@ module ltc_lane_group #(
                 .set_time     (set_time[24*lane +: 24]),
                 .record_flag  (record_flag[lane]),
                 .record_data  (record_data[128*lane +: 128]),
-                .record_taken (record_taken[lane])
+                .record_taken (record_taken[lane]),
+                .record_wake  (record_wake[lane])
             );
         end
     endgenerate

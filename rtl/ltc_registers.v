@@ -27,6 +27,7 @@ module ltc_registers #(
     input  wire [15:0]                  detail_drop_count,
     input  wire [127:0]                 overflow_count,
     output reg  [7:0]                   bank_read_request,
+    output reg  [7:0]                   bank_read_next,
     output wire [7:0]                   bank_read_entry,
     input  wire [7:0]                   bank_read_ack,
     input  wire [1023:0]                bank_read_data,
@@ -186,13 +187,22 @@ module ltc_registers #(
     // Read a history record into the holding register
     reg [127:0] holding;
 
-    always @(posedge core_clk) begin
+    // Request a bank read
+    // The next value also goes to the bank, whose gate enable register needs
+    // the request a cycle ahead.
+    always @(*) begin
         if (core_reset)
-            bank_read_request <= 8'd0;
+            bank_read_next = 8'd0;
         else if (bank_start)
-            bank_read_request <= 8'd1 << address[14:12];
+            bank_read_next = 8'd1 << address[14:12];
         else if (bank_capture)
-            bank_read_request <= 8'd0;
+            bank_read_next = 8'd0;
+        else
+            bank_read_next = bank_read_request;
+    end
+
+    always @(posedge core_clk) begin
+        bank_read_request <= bank_read_next;
     end
 
     wire [127:0] bank_record;

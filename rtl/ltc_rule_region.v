@@ -32,7 +32,7 @@ module ltc_rule_region #(
     output wire [1:0]                          set_dropped,
     output wire [2*16-1:0]                     set_drop_count,
     output wire [2*3-1:0]                      ltssm_state,
-    output wire                                active
+    output reg                                 active
 );
 
     localparam E = RULE_ENGINES;
@@ -45,8 +45,6 @@ module ltc_rule_region #(
     wire [15:0] queued;
     wire [1:0] timeout_pending;
     wire [1:0] timer_running;
-
-    assign active = (|group_active) | (linger != 3'd0);
 
     ltc_clock_gate u_gate (
         .clk         (core_clk),
@@ -65,6 +63,17 @@ module ltc_rule_region #(
             linger <= 3'd6;
         else if (linger != 3'd0)
             linger <= linger - 3'd1;
+    end
+
+    // Register the enable a cycle ahead of the region's need
+    // A set arrives at least a cycle after its group's enable register rises,
+    // so the group enables need no lookahead here. The linger terms are up
+    // exactly when the count will be nonzero in the next cycle.
+    always @(posedge core_clk) begin
+        if (core_reset)
+            active <= 1'b0;
+        else
+            active <= (|group_active) | work | linger[2] | linger[1];
     end
 
     // Window phase
