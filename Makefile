@@ -26,6 +26,10 @@ STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(NUM_CORES) \
 	$(OPENROAD) -no_init -no_splash -exit
 
+STAGE_ROUTE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
+	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(ROUTE_CORES) \
+	$(OPENROAD) -no_init -no_splash -exit
+
 FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
 
 # Content stamps: a stage reruns when the content of its inputs changes, not
@@ -43,9 +47,13 @@ SCAN_INPUTS      := $(call content_stamp,scan,$(F)/scan.tcl)
 GPL_INPUTS       := $(call content_stamp,gpl,$(F)/global_place.tcl $(F)/pins.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 STITCH_INPUTS    := $(call content_stamp,stitch,$(F)/stitch.tcl)
 PLACE_INPUTS     := $(call content_stamp,place,$(F)/detail_place.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
-CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_balance.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl)
+FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts check-clocks flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route final gds check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -87,12 +95,43 @@ place: $(BUILD)/3_3_place.odb
 $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(CTS_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; exit $${PIPESTATUS[0]}
 
+$(BUILD)/4_2_hold.odb: $(BUILD)/4_1_cts.odb $(HOLD_INPUTS)
+	$(STAGE) $(PROJECT_ROOT)/flow/hold_repair.tcl 2>&1 | tee $(BUILD)/4_2_hold.log; exit $${PIPESTATUS[0]}
+
 cts: $(BUILD)/4_1_cts.odb
+hold: $(BUILD)/4_2_hold.odb
+
+# Global and detailed route
+ROUTE_CORES ?= 12
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_hold.odb $(GRT_INPUTS)
+	$(STAGE) $(PROJECT_ROOT)/flow/global_route.tcl 2>&1 | tee $(BUILD)/5_1_grt.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(DRT_INPUTS)
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/detail_route.tcl 2>&1 | tee $(BUILD)/5_2_route.log; exit $${PIPESTATUS[0]}
+
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+
+# Fill, final views and GDS
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(FINISH_INPUTS)
+	$(STAGE) $(PROJECT_ROOT)/flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; exit $${PIPESTATUS[0]}
+
+# The platform's stream script finds the LEFs relative to the DEF, so the DEF
+# is streamed from the flow's results folder
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds 2>&1 | tee $(BUILD)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Clock insertion, skew, gated share and SLVT share against the trunk plan
-check-clocks: $(BUILD)/4_1_cts.odb
-	cd $(PROJECT_ROOT) && CHECK_DATABASE=$(BUILD)/4_1_cts.odb PROJECT_ROOT=$(PROJECT_ROOT) \
-		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/4_2_check_clocks.log; exit $${PIPESTATUS[0]}
+CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+check-clocks: $(CLOCK_DATABASE)
+	cd $(PROJECT_ROOT) && CHECK_DATABASE=$(CLOCK_DATABASE) PROJECT_ROOT=$(PROJECT_ROOT) \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/check_clocks.log; exit $${PIPESTATUS[0]}
 
 # Timing of both modes at the slow corner
 flow-report: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
@@ -118,6 +157,9 @@ picture: $(BUILD)/3_3_place.odb
 	klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
 		-rd boxes=$(BUILD)/3_3_place.boxes -rd out=$(PROJECT_ROOT)/doc/placement.png
 
+# Own checks of the final netlist
+include $(PROJECT_ROOT)/scripts/checks.mk
+
 # Sign-off runs, each in its own folder
 SIGNOFF_CONFIG := signoff/anatase_ltc.toml
 SIGNOFF_OUT    := $(PROJECT_ROOT)/build/signoff
@@ -136,7 +178,7 @@ early: $(BUILD)/3_3_place.odb
 
 # Continuous integration: the source checks run beside the flow
 ci-sources:
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci
 
 ci-flow: early flow-check
 

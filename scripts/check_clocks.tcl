@@ -8,7 +8,24 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extract routed wires, or estimate placed ones as the flow does
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    puts "check_clocks: parasitics extracted from the routed wires"
+} else {
+    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -layer M3
+    estimate_parasitics -placement
+    puts "check_clocks: parasitics estimated from placement"
+}
 
 set failures 0
 proc fail {message} {
@@ -27,6 +44,9 @@ set regions {
     banks u_bank_*
     events {u_events/* u_registers/*}
 }
+
+# Skew within each region, from the trunk plan's budget
+set region_skew {lane_group_a0 40 lane_group_a1 40 lane_group_b0 40 lane_group_b1 40 rules 40 banks 20 events 40}
 
 # Collect the clock pins of every flop and SRAM, with their clock and region
 set sinks {}
@@ -77,6 +97,12 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
         set earliest [lindex $sorted 0]
         set skew [expr {$latest - $earliest}]
         puts [format "check: %-6s %-22s pins %6d insertion %6.1f ps skew %6.1f ps" $corner $key [llength $times] $latest $skew]
+        lassign [split $key /] clock_name region_name
+        if {$clock_name eq "core_clk" && [dict exists $region_skew $region_name]} {
+            if {$skew > [dict get $region_skew $region_name]} {
+                fail "$corner $key skew [format %.1f $skew] ps exceeds the plan's [dict get $region_skew $region_name] ps"
+            }
+        }
         if {[string first / $key] < 0} {
             if {$latest > 350.0} {
                 fail "$corner $key insertion delay [format %.1f $latest] ps exceeds 350 ps"
@@ -86,6 +112,113 @@ foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
             }
         }
     }
+}
+
+# Regional gates of the plan, each fed from the trunk
+set block [ord::get_db_block]
+set plan_gates {
+    lane_group_a0 u_group_a0/u_clock_gate/u_cell
+    lane_group_a1 u_group_a1/u_clock_gate/u_cell
+    lane_group_b0 u_group_b0/u_clock_gate/u_cell
+    lane_group_b1 u_group_b1/u_clock_gate/u_cell
+    rules u_rules/u_gate/u_cell
+    bank_a0 u_bank_a0/u_clock_gate/u_cell
+    bank_a1 u_bank_a1/u_clock_gate/u_cell
+    bank_a2 u_bank_a2/u_clock_gate/u_cell
+    bank_a3 u_bank_a3/u_clock_gate/u_cell
+    bank_b0 u_bank_b0/u_clock_gate/u_cell
+    bank_b1 u_bank_b1/u_clock_gate/u_cell
+    bank_b2 u_bank_b2/u_clock_gate/u_cell
+    bank_b3 u_bank_b3/u_clock_gate/u_cell
+}
+
+# Return the instance that drives an instance's input pin, through delay buffers.
+proc trunk_driver {inst pin_name} {
+    set net [[$inst findITerm $pin_name] getNet]
+    for {set level 0} {$level < 40} {incr level} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match clk_delay_* [$driver getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set gate_names {}
+dict for {region gate_name} $plan_gates {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        fail "plan region $region has no gate $gate_name"
+        continue
+    }
+    lappend gate_names $gate_name
+    set driver [trunk_driver $gate CLK]
+    if {![string match clk_trunk_* $driver]} {
+        fail "gate $gate_name is fed from '$driver', not from the trunk"
+    } else {
+        puts "check: $region gate $gate_name fed from $driver"
+    }
+}
+
+# Every flop of a gated region reaches its own region's gate
+set misplaced 0
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set expected ""
+    foreach {prefix gate_name} {u_group_a0/ u_group_a0/u_clock_gate/u_cell u_group_a1/ u_group_a1/u_clock_gate/u_cell
+                               u_group_b0/ u_group_b0/u_clock_gate/u_cell u_group_b1/ u_group_b1/u_clock_gate/u_cell
+                               u_rules/ u_rules/u_gate/u_cell} {
+        if {[string match ${prefix}* $name]} {
+            set expected $gate_name
+        }
+    }
+    if {$expected eq "" || [string match *sync_stage* $name]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "core_clk"} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set found 0
+    for {set level 0} {$level < 60} {incr level} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] eq $expected} {
+            set found 1
+            break
+        }
+        set input [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] 0]
+        if {$input eq ""} {
+            set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        }
+        set net [get_nets -of_objects $input]
+    }
+    if {!$found} {
+        incr misplaced
+        if {$misplaced <= 5} {
+            puts "check: $name does not reach $expected"
+        }
+    }
+}
+puts "check: $misplaced core_clk flops of a gated region outside their region's gate"
+if {$misplaced > 0} {
+    fail "$misplaced flops are clocked outside their region's gate"
 }
 
 # Share of core_clk flops behind a clock gate
@@ -141,6 +274,19 @@ puts [format "check: SLVT cells %d of %d (%.1f%%)" $slvt $cells $slvt_share]
 if {$slvt_share > 35.0} {
     fail [format "SLVT share %.1f%% exceeds 35%%" $slvt_share]
 }
+
+# Utilization of the core by cells, taps and macros
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy]}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "check: utilization %.1f%% of the core" [expr {100.0 * $used / $core_area}]]
 
 if {$failures > 0} {
     puts "check_clocks: $failures failures"

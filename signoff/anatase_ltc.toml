@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/orfs/results/asap7/anatase_ltc/base/1_2_yosys.v"
-odb = "build/flow/3_3_place.odb"
+odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]

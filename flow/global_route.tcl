@@ -1,0 +1,38 @@
+# Global route
+
+set stage_input $::env(BUILD)/4_2_hold.odb
+source $::env(PROJECT_ROOT)/flow/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Route signals on M2 to M7 and clocks on M4 to M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/5_1_grt_congestion.rpt
+
+# Timing on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair what the routed wires break, then route the touched nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 100
+repair_timing -hold -hold_margin 5 -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental.rpt
+
+# Antenna check and repair
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build/5_1_grt.odb
