@@ -176,6 +176,17 @@ mutants:
 early: $(BUILD)/3_3_place.odb
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/early
 
+# Full sign-off of the final layout, then the own checks that it does not make
+.PHONY: signoff own-checks
+own-checks: check-clocks scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails reset-xcheck-rtl flow-check
+
+signoff: $(BUILD)/6_final.gds
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS); \
+	verdict=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	echo "signoff: command exit $$verdict, own checks exit $$own"; \
+	test $$verdict -eq 0 -a $$own -eq 0
+
 # Continuous integration: the source checks run beside the flow
 ci-sources:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci

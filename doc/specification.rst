@@ -9,7 +9,7 @@ the analyzer's trigger logic. The analyzer carries two copies, one for each
 x8 half of an x16 capture. This document describes one copy.
 
 The block is hardened flat as one level, ``anatase_ltc``, in ASAP7. It holds
-about 124,000 standard cells and twelve SRAM macros: eight ``fakeram_256x128``
+about 127,500 standard cells and twelve SRAM macros: eight ``fakeram_256x128``
 history banks and four ``fakeregfile_128x64`` event queue macros. The ports
 and registers are specified in the *Anatase-LTC interface* document. This
 document gives the function, the units and their pipeline, the clocks and
@@ -55,7 +55,9 @@ estimate. Each engine costs about 4,200 cells across the sixteen lanes, and
 the rest of the block is about 91,000 cells, 30,000 of them flip-flops.
 ``RULE_ENGINES`` is therefore 8, which gives 32 rule slots, and the planned
 size is corrected to about 124,000 cells. The run record of the first
-synthesis gives the counts.
+synthesis gives the counts. The registered regional enables and the detail
+drain to any queue port, the last changes before RTL freeze, bring the
+frozen RTL to 127,513 cells at 8 engines.
 
 Units and pipeline
 ------------------
@@ -716,13 +718,16 @@ Floorplan
 ---------
 
 The core is a rectangle of width to height 1.5:1, sized for 53%
-utilization, macros included. Synthesis gives 29,754 um2 of instances, of
-which 12,360 um2 are SRAM, so the core is 291.44 x 194.40 um. The outline
-is fixed at RTL freeze.
+utilization, macros included. Synthesis of the frozen RTL gives 30,467 um2
+of instances, of which 12,360 um2 are SRAM, so the core is
+293.65 x 196.02 um. With a 2.16 um margin on every side the die is
+297.97 x 200.34 um. This outline is fixed: the RTL is frozen, and a later
+RTL change needs a reason from a report, a review finding or a failing
+test.
 
 .. code-block:: text
 
-    y=194 +------------------------------------------------+---------+
+    y=196 +------------------------------------------------+---------+
           | lane groups A0-3 (west) and A4-7 (east)        |  lane   |
     y=162 +------------------------------------------------+  groups |
           | rule and LTSSM region, trunk hub in the middle |  B0-3   |
@@ -730,7 +735,7 @@ is fixed at RTL freeze.
           | HA0 HA1 | HA2 HA3 |  EVQ  | HB0 HB1 | HB2 HB3  |  lane   |
           |  (SRAM pairs face to face, pin channels)       |  groups |
     y=0   +------------------------------------------------+  B4-7   |
-          ^ core_clk        evt_* and apb_* pins     x=253  +---------+ x=291
+          ^ core_clk        evt_* and apb_* pins     x=250  +---------+ x=294
 
 Direction A's pins line the north edge, above a band of its four lane
 groups about 32 um deep. Direction B's pins line the east edge, beside a
@@ -745,7 +750,7 @@ channel between the pin edges, so they are placed only in N and MY
 orientation. Direction A's banks are on the west, direction B's next to the
 B column. The four queue macros (8.36 x 33.6 um) stand in the middle of the
 row as one face-to-face pair stacked two high (67.2 um of the row's 84 um),
-with a 12 um channel. The row is about 211 um wide against about 253 um
+with a 12 um channel. The row is about 211 um wide against about 250 um
 available, and the spare width goes to the channels beside the queue
 macros. SRAMs block M1 to M4 only, so M5 to M7 route over them. Signals
 route on M2 to M7.

@@ -1,9 +1,12 @@
 include = "signoff/anatase_ltc.limits.toml"
 design = "design.json"
 
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/orfs/results/asap7/anatase_ltc/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$final.odb"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
