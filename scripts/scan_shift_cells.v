@@ -49,3 +49,35 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
             enable_latched = ENA | SE;
     assign GCLK = CLK & enable_latched;
 endmodule
+
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+    reg enable_latched;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+    assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx3_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+    reg enable_latched;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+    assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+    reg enable_latched;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+    assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx5_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+    reg enable_latched;
+    always @(CLK or ENA or SE)
+        if (!CLK)
+            enable_latched = ENA | SE;
+    assign GCLK = CLK & enable_latched;
+endmodule
