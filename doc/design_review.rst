@@ -67,7 +67,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The queue macros form one face-to-face pair stacked two high with a
        12 um channel.
      - first trial placement; floorplan check script (orientation and pin
-       channels)
+       channels); global route without overflow in run 08 (detailed route
+       not finished there)
    * - R6
      - With ``evt_ready`` low, a summary formed while the stream register
        held an earlier one was lost without a count.
@@ -102,7 +103,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The event region has its own spur and budget; gated branches are
        balanced after the leaf trees are built.
      - own clock script: insertion and skew per region against the trunk
-       plan
+       plan (run 07: the regions are built and measured, and miss the plan's
+       insertion and skew)
    * - R10
      - The enable budget assumed the gate sees the clock 110 ps early, where
        the plan's own split gives 135 ps.

@@ -119,3 +119,17 @@ Every region lands at 325 ps within +-40 ps, so the whole tree holds the
 80 ps skew target. The gate sees the clock about 135 ps before the flops
 that launch its enable, so a regional enable has about 720 ps at the slow
 corner after uncertainty and 5% OCV.
+
+As built
+--------
+
+The clock stage builds this trunk by query: BUFx16f buffers every 80 um
+from the pin, a BUFx24 hub, and spurs to the lane group and rule region
+gates (each centred on the pins it drives and sized up to ICGx5), one to
+the bank gates and one to the event region. The stock tree builder adds
+leaf trees only below the gates and spurs, and a balancing step delays the
+early leaf pins towards the latest arrival. The budget of this plan is not
+met. The leaf trees below a regional gate hold two tree levels, a local
+gate from synthesis and up to three more levels, so that at the slow corner
+the sinks land near 640 ps instead of 325 ps. Run 07 gives the
+measured figures for each region.

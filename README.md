@@ -8,13 +8,15 @@ violations to the analyzer's trigger logic over a 64-bit valid/ready port.
 It is one flat block, `anatase_ltc`, in ASAP7 at a 1.125 GHz core clock,
 with two 1.0 GHz receive clocks and a 100 MHz APB clock.
 
-![Placement](doc/placement.png)
+The RTL is frozen. The outline is a core of 293.65 x 196.02 um in a die of
+297.97 x 200.34 um (53% utilization at the floorplan). A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
-Placement of run 04 (291.44 x 194.40 um core). Grey: the eight history
-SRAMs in face-to-face pairs along the south edge and the four queue macros
-stacked in the middle. Blue: direction A lane groups under the north edge.
-Green: direction B lane groups along the east edge. Red: rule and LTSSM
-region. Orange: event unit, registers and APB. Purple: history bank logic.
+The picture is the placed design (`doc/placement.png`, made by `make
+picture` from the placed database of run 07, commit `8d75a1b`, which run 08 repeated): no routed layout
+exists yet, so there is no layout picture.
+
+![Placed design](doc/placement.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the design review is `doc/design_review.rst`, the
@@ -24,69 +26,74 @@ table in `runs/index.rst`.
 
 ## Targets and results
 
-Figures are from commit `251a424` (the RTL, constraints and placement stages
-are unchanged since), run 04 (`runs/04_placement.rst`), unless the row says
-otherwise. Timing is at placement with ideal clocks, so it is not sign-off
-timing. SRAM timing and power rest on the typical-only SRAM models and are
-estimates.
+Figures are from run 08 (`runs/08_global_route.rst`, commit `1fba3e6`, which
+repeated run 07 to the picosecond) unless the row says otherwise. Timing is
+from the flow's own estimates at global route with propagated clocks, not
+sign-off timing: no routed database exists yet, so the full `signoff run`
+has not been made. SRAM timing rests on the typical-only SRAM models and is
+an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, core_clk, slow corner, func | WNS >= 0 at sign-off; -45 ps at placement | +0.1 ps at placement | run 04, `make flow-report` |
-| Setup, shift mode, slow corner | WNS >= 0 | +2.6 ps at placement, TNS 0 | run 04 |
-| Hold at slow and fast corners | >= 0 | not run (no clock tree yet) | open |
-| Lane-words per core cycle | 16 | 16.000 | bench, saturation run |
+| Setup, core_clk, slow corner, func | WNS >= 0 | -53.3 ps, TNS -1,692 ps at global route | run 08, `5_1_grt` stage |
+| Hold, slow and fast corners | >= 0 | -87.7 ps at global route, after 37,894 hold buffers | run 08 |
+| Setup, shift mode | WNS >= 0 | +2.6 ps at placement (run 04); not measured after the tree | open |
+| Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
-| Event latency, evt_ready high | <= 16 cycles | 13 | bench, worst over all runs |
-| Event latency, bursts of short sets | outside the bound (see specification) | 17 | bench, skp run |
-| Clock insertion delay, skew | 350 ps, 80 ps | stock tree trial only: core_clk 796 ps and 137 ps (fails); receive clocks 293 to 311 ps and 38 to 59 ps | run 06, `make check-clocks` |
-| Core_clk flops behind a clock gate | >= 90% | 98.0% | run 06 |
-| SLVT share of cells | <= 35% | 18.2% | run 06 |
+| Event latency, evt_ready high | <= 16 cycles | 12 | bench, worst over all runs |
+| Event latency, bursts of short sets | outside the bound (see specification) | 16 | bench |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 734 ps and 165 ps slow, 414 and 106 ps fast (fails) | run 07, `make check-clocks` |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 264 and 288 ps, 20 and 50 ps | run 07 |
+| apb_clk insertion, skew | 350 ps, 80 ps | 145 ps, 4 ps | run 07 |
+| Global route overflow | 0 | 0 (usage 30.6%, 1,595,651 um of wire) | run 08 |
+| Detailed route violations | 0 | not finished (first pass of an earlier attempt: 72,746) | run 08 |
+| Line and branch coverage | >= 90% | 99.0% of lines, 98.1% of branches | `signoff --only coverage`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff --only mutants`, in CI |
+| Synthesized cells | planned size | 127,513 cells, 30,467 um2 | synthesis, RULE_ENGINES 8 |
+| Utilization | 53% at floorplan | 57.7% after placement and repair | run 07 placement |
 | Static IR drop | <= 3% per rail | not run | open |
-| Gray buses and crossings bounded | <= 800 ps | 800 ps bound on every crossing | `signoff --early` (sdc, constrained, exceptions) |
-| Synthesized cells | planned size | 124,335 at RULE_ENGINES 8 | ORFS synth_stat |
-| Utilization | 53% at floorplan | 57.1% after placement and repair | floorplan check |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 (2 more proved equivalent) | `signoff --only mutants`, commit `6fa4b32` |
 
 ## What is closed and open
 
 Closed:
 
 - Specification, interface and review table, with every review finding and
-  its covering test.
-- The full RTL at `RULE_ENGINES` 8, the reference model, and the twelve-run
-  testbench, which passes under `signoff --only lock,design,bench`.
+  its covering test or run.
+- The full RTL at `RULE_ENGINES` 8, frozen, with the reference model and
+  the twelve-run testbench; line and branch coverage and mutants run in CI.
 - Constraints for both modes, passing `signoff --early` on the placed
-  database.
-- The flow through placement and timing repair, with setup met at the slow
-  corner with ideal clocks in both modes.
+  database (in CI with the floorplan check and its failing case).
+- The flow from synthesis to global route: scan flops swapped and 17
+  chains stitched by location, the planned trunk built by query with leaf
+  trees and balancing, hold repair, and global route without overflow.
+- The own scripts: the clock check, the scan shift check (17 of 17 chains
+  shift on the global-route netlist) and the four-state reset check (no
+  control output unknown), each with its failing case.
 
-Open:
+Open (issue of the first full pass):
 
-- The design is about 2.5 times the size first planned. No
-  `RULE_ENGINES` value reaches 50,000 cells, and the planned size is
-  corrected in the specification (run 01).
-- Clock tree, routing, GDS and the full sign-off run have not been made yet,
-  so the design is not signed off.
-- Coverage is not yet in CI (it joins at RTL freeze).
-- Eight mutants survive and still want better tests: the rule region's
-  clock-enable term for sets in flight (`ltc_rule_region.v:59`), a queue
-  macro's read clock inverted (`ltc_regfile_128x64.v:13`, which a zero-delay
-  simulation cannot see), the incoming link number's top bit in one lane's
-  qualifying-state path (`ltc_rule_lane.v:206`), and in the control draw a
-  decoder's timestamp enable, a lane group's disarm term, a former's second
-  record register, the run-length saturation flag and the Electrical Idle
-  own-type match.
-- The stock tree builder (`make cts`, run 06) gives core_clk 796 ps of
-  insertion against the 350 ps cap, so the planned trunk has to be built.
-  In the same trial the rule region's gate enable misses setup by about
-  200 ps once the clock is propagated, because the enable is combined
-  from lane group registers and FIFO compares rather than coming from one
-  register, and the receive inputs need hold repair as the specification
-  expects. Registering the enable and spreading the detail drain over the
-  four queue ports passed the bench but lowered the mutant score to 25 of
-  30, so both were taken back until two bench checks no longer depend on
-  the window alignment (run 05).
+- Detailed route has not finished. The first pass takes over half an hour
+  on 12 threads and about 48 GB of memory, and an earlier attempt left
+  72,746 violations after it. The route stage now routes globally again
+  with less room on M2 and M3 (run 08). Fill, the final database, GDS, the
+  full `signoff run` in both modes, `runs/signoff.csv`, the layout picture
+  and the pending rows all wait on it.
+- The clock tree misses its limits: core_clk insertion 734 ps against 350
+  and skew 165 ps against 80 (run 07). Two gating levels and three tree
+  levels below each gate put the sinks near 640 ps; the bank and event
+  regions come late where balancing overshot.
+- Hold repair inserts 37,894 buffers. Receive inputs load eight FIFO
+  entries each and need about 200 ps each, and 11,450 shift paths miss by
+  10 to 30 ps (run 08); shared delay chains and delay cells are not yet
+  used.
+- Setup misses by 53 ps at global route, hold by 88 ps (SRAM inputs).
+- Four mutants survive and still want better tests: a history bank's wake
+  term stuck at 1 (`ltc_history_bank.v:31`), the rule region's clock-enable
+  term (`ltc_rule_region.v:57`), the reset synchronizer's release count
+  (`ltc_reset_sync.v:47`, whose stuck gate override leaves only a clock
+  running) and a queue macro's read clock inverted (`ltc_regfile_128x64.v`,
+  which a zero-delay simulation cannot see); in the control draw the
+  former's second record register and the run-length saturation flag.
 
 Known limits, found by reasoning or in unit tests and not yet covered by
 the bench:
@@ -97,21 +104,26 @@ the bench:
 - A history run that ends while both of its former's record registers are
   full is lost without a count; the bank's take rate should make this
   impossible, and nothing checks it.
-- Under sustained detail-event overload, each queue write port serves
-  direction A's holders first, so direction B drops more.
-- The bench compares bank 0's history in full and the other banks'
-  pointers and last entries; the run-length saturation at 65,535 and
-  re-arming during a flush are not exercised.
+- The bench compares every history bank in full except equalization's 0
+  and 7, for which it compares pointers and last entries; the run-length
+  saturation at 65,535 and re-arming during a flush are not exercised.
 
 ## Building
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: checks the tools and runs `make ci` |
-| `make ci` | sign-off of the sources (lock, design, bench, mutants) beside synthesis and the flow through placement, then `signoff --early` and the floorplan check with its failing case |
+| `make ci` | sign-off of the sources (lock, design, bench, coverage, mutants) beside synthesis and the flow through placement, then `signoff --early` and the floorplan check with its failing case |
+| `make signoff` | the whole flow to GDS, the full `signoff run`, and the own checks below (hours) |
 | `make bench` | the testbench runs through `signoff run --only lock,design,bench` |
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make place` | the project's own stages from floorplan to timing repair |
+| `make cts`, `make hold` | the clock trunk, leaf trees and balancing with setup repair, then hold repair |
+| `make grt`, `make route` | global route with repair, then detailed route |
+| `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
+| `make check-clocks` | insertion, skew per clock and region, the built tree against the plan, gated and SLVT shares, utilization |
+| `make scan-shift`, `make scan-shift-fails` | every scan chain traced and shifted on the final netlist, and on a broken copy |
+| `make reset-xcheck`, `make reset-xcheck-fails` | four-state reset simulation of the final netlist in Icarus, and of a broken copy |
 | `make flow-report` | setup timing of both modes at the slow corner on the placed database |
 | `make picture` | `doc/placement.png` from the placed database (generated file) |
 
