@@ -72,3 +72,21 @@ the detailed router's count.
      - n/a
      - n/a
      - core_clk insertion 796 ps, skew 137 ps at the slow corner
+   * - 07 planned trunk
+     - 8d75a1b
+     - trunk, leaf trees, balancing, setup and hold repair
+     - -28.5
+     - -265.0
+     - -111.4 after 37,894 hold buffers
+     - n/a
+     - n/a
+     - 127,513 cells, core 293.65 x 196.02 um; core_clk insertion 734 ps, skew 165 ps
+   * - 08 global route
+     - this commit
+     - global route; detailed route started on new guides
+     - -53.3
+     - -1,692.2
+     - -87.7 after 37,894 hold buffers
+     - 0
+     - not finished (72,746 after the first pass of an earlier attempt)
+     - 180,115 instances with the clock, hold and repair buffers
