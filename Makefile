@@ -10,6 +10,8 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/anatase_ltc/base
 SCRATCH      := /var/cache/anatase_ltc/work_flow
 
 NUM_CORES    ?= 6
+# Passes of the detailed router (see flow/detail_route.tcl)
+DRT_END_ITER ?= 12
 RULE_ENGINES ?= 8
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 OPENROAD     ?= openroad
@@ -27,7 +29,7 @@ STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 	$(OPENROAD) -no_init -no_splash -exit
 
 STAGE_ROUTE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
-	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(ROUTE_CORES) \
+	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(ROUTE_CORES) DRT_END_ITER=$(DRT_END_ITER) \
 	$(OPENROAD) -no_init -no_splash -exit
 
 FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
@@ -50,7 +52,7 @@ PLACE_INPUTS     := $(call content_stamp,place,$(F)/detail_place.tcl $(FLOW_COMM
 CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_balance.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
-DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl)
+DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(DRT_END_ITER))
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route final gds check-clocks flow-report \
@@ -156,6 +158,12 @@ picture: $(BUILD)/3_3_place.odb
 		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/placement_boxes.tcl
 	klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
 		-rd boxes=$(BUILD)/3_3_place.boxes -rd out=$(PROJECT_ROOT)/doc/placement.png
+
+# Layout picture of the routed block from the final GDS (doc/layout.png is generated here)
+.PHONY: layout-picture
+layout-picture: $(BUILD)/6_final.gds
+	klayout -zz -r $(PROJECT_ROOT)/scripts/gds_picture.py -rd gds=$(BUILD)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(PROJECT_ROOT)/doc/layout.png
 
 # Own checks of the final netlist
 include $(PROJECT_ROOT)/scripts/checks.mk

@@ -6,39 +6,17 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Drive every SRAM clock pin from a strong buffer. A delay buffer that the
-# balancing pulled back onto such a pin (about 40 fF) gave it a 250 ps slew
-# and a late clock, which broke hold at the macro's inputs.
-set block [ord::get_db_block]
-set strong [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set strengthened 0
-foreach inst [$block getInsts] {
-    if {![string match fake* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach pin_name {clk wclk rclk} {
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach driver_term [[$iterm getNet] getITerms] {
-            if {![$driver_term isOutputSignal]} {
-                continue
-            }
-            set driver [$driver_term getInst]
-            if {[regexp {^BUFx[234]_} [[$driver getMaster] getName]]} {
-                $driver swapMaster $strong
-                incr strengthened
-            }
-        }
-    }
-}
-puts "global_route: $strengthened SRAM clock drivers strengthened"
-detailed_placement
-
-# Route signals on M2 to M7 and clocks on M4 to M7
+# Route signals on M2 to M7 and clocks on M4 to M7. With 0.25 on every
+# layer the global router loaded M2 to 47% and M7 to 4% (run 08), and the
+# detailed router then met 72,746 violations after its first pass, most
+# where the cells' pins crowd M2 and M3. Less capacity there moves the long
+# wires up, where M5 to M7 had room (28%, 34% and 8% with 0.5 and 0.4 on M2
+# and M3, no overflow). The guides that the timing and antenna repair see
+# here are the ones that detailed routing follows.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build/5_1_grt_congestion.rpt
 
