@@ -476,10 +476,14 @@ module anatase_ltc_tb;
   endtask
 
   `include "ltc_tests.svh"
+  `include "tb/ltc_history_tests.svh"
 
   // Watchdog
+  // The saturation run also drives a run past the 65,535-set limit, about 240 us at line rate.
   initial begin
-    #150000;
+    #1;
+    if (test_name == "saturation") #399999;
+    else #149999;
     $display("ERROR  watchdog expired in test %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -491,7 +495,10 @@ module anatase_ltc_tb;
     start_up();
     case (test_name)
       "workload": test_workload();
-      "saturation": test_saturation();
+      "saturation": begin
+        test_saturation();
+        test_run_length_limit();
+      end
       "reset_core": test_reset_core();
       "reset_rxa": test_reset_rx(0);
       "reset_rxb": test_reset_rx(1);
