@@ -260,7 +260,7 @@ History record layout:
    * - 120
      - the run was still open at disarm
    * - 119
-     - the run length saturated
+     - the run had more than 65,535 sets (the length holds 65,535)
    * - 118 to 112
      - zero
    * - 111 to 40
@@ -309,7 +309,9 @@ has the bit of the lane's qualifying LTSSM state.
    * - 7
      - false: every qualified set violates the rule
 
-A free-running two-bit phase counter divides time into four-cycle windows.
+A two-bit phase counter divides time into four-cycle windows. It counts
+while the rule region is clocked and stops while the region's clock gate is
+closed, so the windows have no fixed alignment to the timestamp.
 Each rule lane keeps a queue of two set records. At the start of every
 window the lane takes the oldest record from its queue (a record that
 arrives at the start of a window is taken at once). In phase *p* of the

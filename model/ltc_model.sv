@@ -126,6 +126,7 @@ package ltc_model_pkg;
     int run_kind;
     logic [71:0] run_symbols;
     int run_length;
+    bit run_saturated;
     longint run_time;
 
     set_t sets[$];
@@ -150,7 +151,7 @@ package ltc_model_pkg;
       h.record[124] = direction[0];
       h.record[123:121] = lane[2:0];
       h.record[120] = at_disarm;
-      h.record[119] = run_length == 65535;
+      h.record[119] = run_saturated;
       h.record[111:40] = is_training(run_kind) ? run_symbols : 72'd0;
       h.record[39:24] = run_length[15:0];
       h.time_seen = run_time;
@@ -207,12 +208,14 @@ package ltc_model_pkg;
         // history run
         if (run_open && same) begin
           if (run_length < 65535) run_length++;
+          else run_saturated = 1;
         end else begin
           close_run(0, now);
           run_open = 1;
           run_kind = set_kind;
           run_symbols = s.symbols;
           run_length = 1;
+          run_saturated = 0;
           run_time = now;
         end
       end
