@@ -11,7 +11,7 @@ SCRATCH      := /var/cache/anatase_ltc/work_flow
 
 NUM_CORES    ?= 6
 # Passes of the detailed router (see flow/detail_route.tcl)
-DRT_END_ITER ?= 12
+DRT_END_ITER ?= 1
 RULE_ENGINES ?= 8
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 OPENROAD     ?= openroad

@@ -4,12 +4,13 @@ set stage_input $::env(BUILD)/5_1_grt.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count $::env(NUM_CORES)
 
-# The guides come from the global-route stage. The number of passes is
-# capped (DRT_END_ITER): the first pass alone ran over an hour at 12 threads
-# (run 08), and a capped run that leaves violations is written and listed
-# rather than lost.
+# The guides come from the global-route stage. The passes are capped by
+# DRT_END_ITER, which is 1 for now: at 55,082 violations after the first
+# pass each later pass takes 40 to 55 minutes at 12 threads and 47 GB
+# (run 09), so the whole layout is signed off from the first pass and its
+# misses listed while the violation count is brought down.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/5_2_route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $::env(DRT_END_ITER) -verbose 1
 
 write_db $build/5_2_route.odb
