@@ -10,7 +10,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/anatase_ltc/base
 SCRATCH      := /var/cache/anatase_ltc/work_flow
 
 NUM_CORES    ?= 6
-# Passes of the detailed router (see flow/detail_route.tcl)
+# Last pass of the detailed router, counted from 0 (see flow/detail_route.tcl)
 DRT_END_ITER ?= 1
 RULE_ENGINES ?= 8
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
