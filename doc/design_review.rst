@@ -28,7 +28,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        domain's reset is asserted and for four cycles after release
        (``gate_force`` of the reset synchronizer).
      - gate-level bench from random and all-ones starts (sign-off
-       ``gatesim``); ``reset_core`` followed by arming
+       ``gatesim``, passed on the synthesized and clock-stage netlists in
+       run 09; the routed netlist waits for the full sign-off run);
+       ``reset_core`` followed by arming
    * - R2
      - The rule table sat in the rule region, whose clock runs only while a
        direction is armed. Descriptor writes after reset completed on APB
@@ -67,8 +69,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The queue macros form one face-to-face pair stacked two high with a
        12 um channel.
      - first trial placement; floorplan check script (orientation and pin
-       channels); global route without overflow in run 08 (detailed route
-       not finished there)
+       channels); global route without overflow in runs 08 and 09;
+       detailed route not yet clean (9,455 violations after two passes in
+       run 09, not yet sorted by place)
    * - R6
      - With ``evt_ready`` low, a summary formed while the stream register
        held an earlier one was lost without a count.

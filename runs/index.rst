@@ -64,7 +64,7 @@ the detailed router's count.
      - n/a
      - as run 04
    * - 06 stock tree measured
-     - this commit
+     - 9f4226d
      - stock tree and setup repair, clock check
      - -143.7
      - -7,442.8
@@ -82,7 +82,7 @@ the detailed router's count.
      - n/a
      - 127,513 cells, core 293.65 x 196.02 um; core_clk insertion 734 ps, skew 165 ps
    * - 08 global route
-     - this commit
+     - bc2e2f3
      - global route; detailed route started on new guides
      - -53.3
      - -1,692.2
@@ -90,3 +90,14 @@ the detailed router's count.
      - 0
      - not finished (72,746 after the first pass of an earlier attempt)
      - 180,115 instances with the clock, hold and repair buffers
+   * - 09 first full pass
+     - e9252dd
+     - hold repair with delay cells, global route, detailed route (first
+       pass only), fill, GDS
+     - -65.6 at global route
+     - -2,461.2
+     - -43.0 at global route, after 27,351 hold cells
+     - 0
+     - 55,082 after the first pass; 9,455 after the second (two-pass run,
+       database lost)
+     - 177,640 instances after hold repair

@@ -1,0 +1,125 @@
+First full pass to GDS and sign-off
+===================================
+
+The flow was rebuilt from an empty build folder on a new machine with 12
+threads for the stages, and taken through hold repair with delay cells,
+global route, one detailed-route pass, fill and GDS to the first full
+``signoff run`` in both modes. Flow commit ``e9252dd``; the sign-off
+figures below are from that run.
+
+Rebuild to the clock tree
+-------------------------
+
+Synthesis to the clock stage repeated runs 07 and 08 exactly: balancing
+printed 640.6 and 728.2 ps, and the stage ended at -27.0 ps setup and
+-217.6 ps hold. The stages were faster on this machine: synthesis to the
+placed database in 15 minutes, the clock stage in 13.
+
+Hold repair with delay cells
+----------------------------
+
+The hold stage now strengthens the drivers of the SRAM clock pins before it
+repairs, and frees the LVT HB delay cells for the repair alone. The repair
+picks the buffer of least area per unit of delay, which is HB4xp67 (about
+30 ps at the fast corner against 11 ps for BUFx2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold stage
+     - Run 08 (BUFx2)
+     - Run 09 (HB cells)
+   * - Cells inserted
+     - 37,894
+     - 27,351 (27,307 HB4xp67)
+   * - Instances after the stage
+     - 180,115
+     - 177,640
+   * - Hold after the stage
+     - -111.3 ps
+     - -60.1 ps
+   * - Setup after the stage
+     - -28.5 ps
+     - -30.7 ps
+   * - Stage time
+     - 7 min
+     - 22 min
+
+The count fell by less than the receive inputs alone would suggest:
+31,308 endpoints missed hold with the 10 ps margin, and each of the 11,450
+shift (SI) endpoints that miss by 10 to 30 ps takes at least one cell of
+its own. Those misses come from the skew between chain neighbours, so the
+shift paths want a better tree, not better hold cells.
+
+Global route
+------------
+
+The global-route stage now uses the adjustments that run 08 tried only in
+the detailed-route stage (M2 0.5, M3 0.4, M4 to M7 0.2), so that its timing
+and antenna repair see the guides that detailed routing follows.
+
+.. code-block:: text
+
+    Layer  Resource  Demand   Usage   Overflow
+    M2      751630   386514   51.42%  0
+    M3     1251160   559694   44.73%  0
+    M4     1268486   505553   39.85%  0
+    M5     1353515   325885   24.08%  0
+    M6     1101009   324497   29.47%  0
+    M7     1116268    57314    5.13%  0
+    Total  6842068  2159457   31.56%  0
+    Total wirelength: 1538272 um, routed nets: 169247, 2 min 46 s
+    before repair: worst slack max -105.6 ps, min -42.7 ps, tns -13983.9 ps
+    after repair:  worst slack max  -65.6 ps, min -43.0 ps, tns  -2461.2 ps
+    antenna check: 0 net and 0 pin violations
+
+Setup repair stopped at -64.4 ps on the SRAM data and address inputs and a
+gate enable in the event region (``u_events``). The hold cells on the SRAM
+inputs carry up to 30 ps of overshoot each, which this repair cannot take
+back.
+
+Detailed route
+--------------
+
+A first attempt allowed twelve passes. Its first pass ended in 36 minutes
+with 55,082 violations, most of them end-of-line keep-out and spacing on M2
+and M3 where the cells' pins are:
+
+.. code-block:: text
+
+    Viol/Layer      M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0    980      0    818      0
+    EOL           2702      0    468      0    594      0     54
+    Metal Spacing 1180      0   3049      0   1827      0    573
+    Recheck       7120      0   5069      0   1988      0    486
+    Short         3262    116   1045     43   1602    100    532
+    eolKeepOut   15927      0   1640      0   3099      0    261
+    memory 47.8 GB peak, 36 min 24 s, 12 threads
+
+The second pass was at 30,974 violations after 38 minutes at 70%, with the
+machine's 47 GB full and 16 GB in swap. Twelve passes could not end in
+time for a sign-off run, so that attempt was stopped and the stage was
+capped with ``DRT_END_ITER`` 1, the index of the last pass. That run
+repeated the first pass exactly and took the second pass to the end:
+
+.. code-block:: text
+
+    Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl        0      0      0      0    295      0    133      0
+    EOL              0    572      0    110      0    148      0     19
+    Metal Spacing   38    196      0   1349      0    251      0     57
+    Recheck         12    740      0    490      0     52      0      0
+    Short            0    318      3    221      3    202      2      7
+    eolKeepOut       0   2997      0    435      0    681      0     75
+    Number of violations = 9455
+    second pass 53 min 59 s, stage 91 min, memory 47.7 GB peak, 12 threads
+
+The second pass cut the count by 83%, and M2 end-of-line keep-out is still
+the largest group. Its database was not written: the stage's script was
+changed on disk while the router ran, and the tool, which reads the script
+as it goes, then read a broken ``write_db`` line. No routed database came
+out of that run.
+
+With too little time left for two passes and a sign-off run, the stage was
+run again with only its first pass (``make route DRT_END_ITER=0``), to give
+a routed layout for the GDS, the layout picture and the own checks.

@@ -26,32 +26,37 @@ table in `runs/index.rst`.
 
 ## Targets and results
 
-Figures are from run 08 (`runs/08_global_route.rst`, commit `1fba3e6`, which
-repeated run 07 to the picosecond) unless the row says otherwise. Timing is
-from the flow's own estimates at global route with propagated clocks, not
-sign-off timing: no routed database exists yet, so the full `signoff run`
-has not been made. SRAM timing rests on the typical-only SRAM models and is
-an estimate.
+Figures are from run 09 (`runs/09_first_full_pass.rst`, flow commit
+`e9252dd`) unless the row says otherwise. Timing is from the flow's own
+estimates at global route with propagated clocks, not sign-off timing: the
+full `signoff run` has not been made on a routed layout yet. SRAM timing
+rests on the typical-only SRAM models and is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, core_clk, slow corner, func | WNS >= 0 | -53.3 ps, TNS -1,692 ps at global route | run 08, `5_1_grt` stage |
-| Hold, slow and fast corners | >= 0 | -87.7 ps at global route, after 37,894 hold buffers | run 08 |
+| Setup, core_clk, slow corner, func | WNS >= 0 | -65.6 ps, TNS -2,461 ps at global route | run 09, `5_1_grt` stage |
+| Hold, slow and fast corners | >= 0 | -43.0 ps at global route, after 27,351 hold cells | run 09 |
 | Setup, shift mode | WNS >= 0 | +2.6 ps at placement (run 04); not measured after the tree | open |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 12 | bench, worst over all runs |
 | Event latency, bursts of short sets | outside the bound (see specification) | 16 | bench |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 734 ps and 165 ps slow, 414 and 106 ps fast (fails) | run 07, `make check-clocks` |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 734 ps and 165 ps slow, 414 and 106 ps fast (fails) | run 07, `make check-clocks`; run 09 repeats its tree |
 | Receive clocks insertion, skew | 350 ps, 80 ps | 264 and 288 ps, 20 and 50 ps | run 07 |
 | apb_clk insertion, skew | 350 ps, 80 ps | 145 ps, 4 ps | run 07 |
-| Global route overflow | 0 | 0 (usage 30.6%, 1,595,651 um of wire) | run 08 |
-| Detailed route violations | 0 | not finished (first pass of an earlier attempt: 72,746) | run 08 |
-| Line and branch coverage | >= 90% | 99.0% of lines, 98.1% of branches | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 | `signoff --only mutants`, in CI |
+| Global route overflow | 0 | 0 (usage 31.6%, 1,538,272 um of wire) | run 09 |
+| Detailed route violations | 0 | 55,082 after the first pass, 9,455 after the second | run 09 |
+| Line and branch coverage | >= 90% | 99.27% of lines, 98.38% of branches | `signoff --only coverage`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, in CI |
 | Synthesized cells | planned size | 127,513 cells, 30,467 um2 | synthesis, RULE_ENGINES 8 |
 | Utilization | 53% at floorplan | 57.7% after placement and repair | run 07 placement |
 | Static IR drop | <= 3% per rail | not run | open |
+
+On the clock-stage netlist of run 09 these sign-off checks were run alone
+(`--only`, `-D final=4_1_cts`) and passed: gatesim (24 of 24 runs, synthesized
+and clock-stage netlists, three random starts and all ones), size, equiv,
+rtl, structure and crossings. The rtl check is not a full proof there: 928
+of 93,900 compare points rest on 20,000 random cycles.
 
 ## What is closed and open
 
@@ -63,37 +68,43 @@ Closed:
   the twelve-run testbench; line and branch coverage and mutants run in CI.
 - Constraints for both modes, passing `signoff --early` on the placed
   database (in CI with the floorplan check and its failing case).
-- The flow from synthesis to global route: scan flops swapped and 17
+- The flow from synthesis to detailed route: scan flops swapped and 17
   chains stitched by location, the planned trunk built by query with leaf
-  trees and balancing, hold repair, and global route without overflow.
+  trees and balancing, hold repair with delay cells, global route without
+  overflow, and a capped detailed route.
 - The own scripts: the clock check, the scan shift check (17 of 17 chains
-  shift on the global-route netlist) and the four-state reset check (no
-  control output unknown), each with its failing case.
+  shift on the global-route netlist of run 08) and the four-state reset
+  check (no control output unknown), each with its failing case.
 
 Open (issue of the first full pass):
 
-- Detailed route has not finished. The first pass takes over half an hour
-  on 12 threads and about 48 GB of memory, and an earlier attempt left
-  72,746 violations after it. The route stage now routes globally again
-  with less room on M2 and M3 (run 08). Fill, the final database, GDS, the
-  full `signoff run` in both modes, `runs/signoff.csv`, the layout picture
-  and the pending rows all wait on it.
+- Detailed routing is too slow and too dirty for one working day. At 12
+  threads each pass over the whole block takes 36 to 55 minutes and the
+  machine's 47 GB; two passes leave 9,455 violations, most of them M2
+  end-of-line keep-out at the cells' pins (run 09). The stage stops after pass
+  `DRT_END_ITER` (counted from 0, default 1), and no run has yet routed clean.
+- So the full `signoff run` in both modes has not been made on a routed
+  GDS, and `runs/signoff.csv` and the pending rows wait on it.
 - The clock tree misses its limits: core_clk insertion 734 ps against 350
   and skew 165 ps against 80 (run 07). Two gating levels and three tree
   levels below each gate put the sinks near 640 ps; the bank and event
-  regions come late where balancing overshot.
-- Hold repair inserts 37,894 buffers. Receive inputs load eight FIFO
-  entries each and need about 200 ps each, and 11,450 shift paths miss by
-  10 to 30 ps (run 08); shared delay chains and delay cells are not yet
-  used.
-- Setup misses by 53 ps at global route, hold by 88 ps (SRAM inputs).
-- Four mutants survive and still want better tests: a history bank's wake
-  term stuck at 1 (`ltc_history_bank.v:31`), the rule region's clock-enable
-  term (`ltc_rule_region.v:57`), the reset synchronizer's release count
-  (`ltc_reset_sync.v:47`, whose stuck gate override leaves only a clock
-  running) and a queue macro's read clock inverted (`ltc_regfile_128x64.v`,
-  which a zero-delay simulation cannot see); in the control draw the
-  former's second record register and the run-length saturation flag.
+  regions come late where balancing overshot. The skew is also why 11,450
+  shift paths need hold cells.
+- Setup misses by 66 ps at global route on the SRAM data and address
+  inputs, where the hold cells' overshoot lies, and at an event-region gate
+  enable; hold misses by 43 ps.
+- Five mutants survive. For each, no test at the ports can tell it from
+  the design: a history bank's wake term stuck at 1 (`ltc_history_bank.v:31`)
+  and the reset synchronizer's release count stuck (`ltc_reset_sync.v:47`)
+  only keep a clock running (the second also moves the rule window's
+  alignment, which the specification leaves free); the rule region's
+  clock-enable term (`ltc_rule_region.v:57`) is covered by the lane groups'
+  16 idle cycles; a queue macro's read clock inverted (`ltc_regfile_128x64.v`)
+  is a timing fault that a zero-delay simulation cannot see; and in the
+  control draw the former's second record register, which no legal
+  stimulus found so far reaches (its lines are the only uncovered ones in
+  the former). A check of the clock gates' activity in the bench would
+  catch the first two.
 
 Known limits, found by reasoning or in unit tests and not yet covered by
 the bench:
@@ -105,8 +116,14 @@ the bench:
   full is lost without a count; the bank's take rate should make this
   impossible, and nothing checks it.
 - The bench compares every history bank in full except equalization's 0
-  and 7, for which it compares pointers and last entries; the run-length
-  saturation at 65,535 and re-arming during a flush are not exercised.
+  and 7, for which it compares pointers and last entries. The saturation
+  run takes one run per lane past 65,535 sets; a run of exactly 65,535
+  sets (length exact, bit 119 clear) and re-arming during a flush are not
+  exercised.
+- A one-word block cut short by the next block start can end a run two
+  cycles after the previous end, closer than the four cycles that the
+  former's single record register assumes; it was not seen to fill the
+  second register.
 
 ## Building
 
@@ -119,13 +136,14 @@ the bench:
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make place` | the project's own stages from floorplan to timing repair |
 | `make cts`, `make hold` | the clock trunk, leaf trees and balancing with setup repair, then hold repair |
-| `make grt`, `make route` | global route with repair, then detailed route |
+| `make grt`, `make route` | global route with repair, then detailed route up to pass `DRT_END_ITER` |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region, the built tree against the plan, gated and SLVT shares, utilization |
 | `make scan-shift`, `make scan-shift-fails` | every scan chain traced and shifted on the final netlist, and on a broken copy |
 | `make reset-xcheck`, `make reset-xcheck-fails` | four-state reset simulation of the final netlist in Icarus, and of a broken copy |
 | `make flow-report` | setup timing of both modes at the slow corner on the placed database |
 | `make picture` | `doc/placement.png` from the placed database (generated file) |
+| `make layout-picture` | `doc/layout.png` from the final GDS (generated file) |
 
 Needed on the machine: OpenROAD and OpenROAD-flow-scripts (with `FLOW_HOME`
 set), Yosys, Verilator, Icarus Verilog, KLayout, and the `signoff` command,
