@@ -5,7 +5,7 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 
 # Fill the empty sites with plain fillers, since decap cells placed after
 # routing can break spacing to the wires over them
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

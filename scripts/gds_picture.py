@@ -1,6 +1,8 @@
 # Layout picture from the final GDS
 #
 # Run as: klayout -zz -r scripts/gds_picture.py -rd gds=FILE.gds -rd lyp=FILE.lyp -rd out=FILE.png
+import re
+
 import pya
 
 gds_file = globals().get("gds")
@@ -23,8 +25,10 @@ routing = {"M2", "M3", "M4", "M5", "M6", "M7"}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    name = node.name.split()[0] if node.name else ""
-    node.visible = name in routing or "BOUNDARY" in node.name.upper()
+    match = re.search(r"\b(M\d)\s+drawing", node.name or "")
+    node.visible = match is not None and match.group(1) in routing
+    if node.visible:
+        node.dither_pattern = 0
     iterator.next()
 
 view.zoom_fit()

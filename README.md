@@ -12,11 +12,13 @@ The RTL is frozen. The outline is a core of 293.65 x 196.02 um in a die of
 297.97 x 200.34 um (53% utilization at the floorplan). A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
-The picture is the placed design (`doc/placement.png`, made by `make
-picture` from the placed database of run 07, commit `8d75a1b`, which run 08 repeated): no routed layout
-exists yet, so there is no layout picture.
+The picture is the routed design, M2 to M7 (`doc/layout.png`, made by `make
+layout-picture` from the GDS of run 09, flow commit `e9252dd`, routed with
+`make route DRT_END_ITER=0`). That route stopped after its first pass and
+holds 55,082 detailed-route violations, so the picture shows the floorplan
+and wiring, not a clean layout. The SRAM row lies along the bottom edge.
 
-![Placed design](doc/placement.png)
+![Routed design](doc/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the design review is `doc/design_review.rst`, the
