@@ -123,3 +123,64 @@ out of that run.
 With too little time left for two passes and a sign-off run, the stage was
 run again with only its first pass (``make route DRT_END_ITER=0``), to give
 a routed layout for the GDS, the layout picture and the own checks.
+
+First-pass route, fill and GDS
+------------------------------
+
+``make route DRT_END_ITER=0`` repeated the first pass exactly (55,082
+violations, 34 minutes, 47.7 GB peak) and wrote ``5_2_route.odb``. The fill
+stage first stopped on the SLVT rows (DPL-0050, no filler for that
+threshold) and now places the fillers of both thresholds: 594,470 of them.
+The GDS was streamed in 23 seconds.
+
+Clocks on the routed wires
+--------------------------
+
+``make check-clocks`` on ``6_final.odb``, with parasitics extracted from
+the routed wires (the earlier figures used the placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow insertion
+     - Slow skew
+     - Fast insertion
+     - Fast skew
+   * - core_clk
+     - 442.2 ps
+     - 124.2 ps
+     - 223.3 ps
+     - 60.3 ps
+   * - rxa_clk, rxb_clk
+     - 165.3, 165.1 ps
+     - 10.8, 13.3 ps
+     - 82.0, 81.9 ps
+     - 1.2, 2.2 ps
+   * - apb_clk
+     - 128.4 ps
+     - 1.1 ps
+     - 67.2 ps
+     - 3.1 ps
+
+core_clk still misses both limits at the slow corner (350 and 80 ps), and
+six regions miss the plan's skew budgets. The run-07 figures (734 ps, 165
+ps) rested on the placement estimate of the clock wires and read about
+300 ps long. The check also reports 87.6% of core_clk flops behind a clock
+gate (22,036 of 25,153), below the 90% asked; 15.3% SLVT cells; and 66.2%
+utilization of the core with the clock, hold and repair cells. It ended
+with 14 failures.
+
+Own checks on the final database
+--------------------------------
+
+``make -k own-checks`` on ``6_final.odb``:
+
+.. code-block:: text
+
+    check_clocks: 14 failures                       (figures above)
+    scan_shift: 17 of 17 chains shift as traced     (30,116 scan flops, 163 s)
+    scan_shift: the broken netlist failed as it must (16 of 17)
+    reset_xcheck: 0 of 3 control outputs unknown    (final netlist and RTL)
+    reset_xcheck: the broken netlist failed as it must (1 of 3)
+    check_floorplan: passed; the broken copy failed as it must (11 failures)

@@ -43,15 +43,17 @@ rests on the typical-only SRAM models and is an estimate.
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 12 | bench, worst over all runs |
 | Event latency, bursts of short sets | outside the bound (see specification) | 16 | bench |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 734 ps and 165 ps slow, 414 and 106 ps fast (fails) | run 07, `make check-clocks`; run 09 repeats its tree |
-| Receive clocks insertion, skew | 350 ps, 80 ps | 264 and 288 ps, 20 and 50 ps | run 07 |
-| apb_clk insertion, skew | 350 ps, 80 ps | 145 ps, 4 ps | run 07 |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 442.2 and 124.2 ps slow, 223.3 and 60.3 ps fast (fails) | run 09, `make check-clocks` on the routed wires |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 165.3 and 165.1 ps, 10.8 and 13.3 ps | run 09 |
+| apb_clk insertion, skew | 350 ps, 80 ps | 128.4 ps, 1.1 ps | run 09 |
+| core_clk flops behind a clock gate | >= 90% | 87.6% (fails) | run 09 |
+| SLVT share of cells | <= 35% | 15.3% | run 09 |
 | Global route overflow | 0 | 0 (usage 31.6%, 1,538,272 um of wire) | run 09 |
 | Detailed route violations | 0 | 55,082 after the first pass, 9,455 after the second | run 09 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.38% of branches | `signoff --only coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, in CI |
 | Synthesized cells | planned size | 127,513 cells, 30,467 um2 | synthesis, RULE_ENGINES 8 |
-| Utilization | 53% at floorplan | 57.7% after placement and repair | run 07 placement |
+| Utilization | 53% at floorplan | 57.7% after placement and repair (run 07), 66.2% routed with clock and hold cells (run 09) | `make check-clocks` |
 | Static IR drop | <= 3% per rail | not run | open |
 
 On the clock-stage netlist of run 09 these sign-off checks were run alone
@@ -75,8 +77,10 @@ Closed:
   trees and balancing, hold repair with delay cells, global route without
   overflow, and a capped detailed route.
 - The own scripts: the clock check, the scan shift check (17 of 17 chains
-  shift on the global-route netlist of run 08) and the four-state reset
-  check (no control output unknown), each with its failing case.
+  shift on the final netlist of run 09) and the four-state reset check (no
+  control output unknown on the final netlist), each with its failing case.
+  The clock check fails on the routed wires (below), and its misses stand
+  in `signoff/pending` under the project's own keys.
 
 Open (issue of the first full pass):
 
@@ -87,8 +91,10 @@ Open (issue of the first full pass):
   `DRT_END_ITER` (counted from 0, default 1), and no run has yet routed clean.
 - So the full `signoff run` in both modes has not been made on a routed
   GDS, and `runs/signoff.csv` and the pending rows wait on it.
-- The clock tree misses its limits: core_clk insertion 734 ps against 350
-  and skew 165 ps against 80 (run 07). Two gating levels and three tree
+- The clock tree misses its limits: core_clk insertion 442 ps against 350
+  and skew 124 ps against 80 on the routed wires (run 09; the placement
+  estimate of run 07 read 734 and 165 ps), and 87.6% of core_clk flops are
+  gated against 90%. Two gating levels and three tree
   levels below each gate put the sinks near 640 ps; the bank and event
   regions come late where balancing overshot. The skew is also why 11,450
   shift paths need hold cells.
