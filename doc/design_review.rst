@@ -28,8 +28,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        domain's reset is asserted and for four cycles after release
        (``gate_force`` of the reset synchronizer).
      - gate-level bench from random and all-ones starts (sign-off
-       ``gatesim``, passed on the synthesized and clock-stage netlists in
-       run 09; the routed netlist waits for the full sign-off run);
+       ``gatesim``, passed on the synthesized, clock-stage and first-pass
+       routed netlists in run 09);
        ``reset_core`` followed by arming
    * - R2
      - The rule table sat in the rule region, whose clock runs only while a

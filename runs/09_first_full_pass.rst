@@ -184,3 +184,38 @@ Own checks on the final database
     reset_xcheck: 0 of 3 control outputs unknown    (final netlist and RTL)
     reset_xcheck: the broken netlist failed as it must (1 of 3)
     check_floorplan: passed; the broken copy failed as it must (11 failures)
+
+Full sign-off run (not finished)
+--------------------------------
+
+``signoff run signoff/anatase_ltc.toml -j 12`` on the first-pass GDS,
+with both modes configured, printed these verdicts before the session
+ended it during its timing checks; timing, power, IR drop, placement,
+macros, grid, routing and crossings had not reported, and no verdict line
+or ``report.json`` was written, so nothing was recorded in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 34 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  bench        18 of 18 items passed, 84 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  gatesim      24 of 24 items passed, 555 s
+    FAIL  lvs          6 of 7 items passed, 658 s
+            fail shorts: 2854 shorts
+    PASS  mutants      2 of 2 items passed, 913 s
+    FAIL  drc          3 of 20 items passed, 979 s
+            M4.AUX.3 409, M4.S.1 360, M4.S.2 441, M5.S.2 52, M6.AUX.3 20,
+            M6.S.2 14, V3.S.2 11, M5.AUX.3 10, M3.S.6 8, M6.S.1 8,
+            M2.S.6 5, V3.S.1 5, and 5 more rules (sampled windows)
+    PASS  rtl          7 of 7 items passed, 998 s
+
+The LVS shorts and DRC markers are the detailed router's unrepaired
+violations of a single pass. Gate-level simulation of the final netlist
+passed every bench run from three random starts and from all ones, which
+is the run that review finding R1 asks for.

@@ -56,6 +56,12 @@ rests on the typical-only SRAM models and is an estimate.
 | Utilization | 53% at floorplan | 57.7% after placement and repair (run 07), 66.2% routed with clock and hold cells (run 09) | `make check-clocks` |
 | Static IR drop | <= 3% per rail | not run | open |
 
+A full `signoff run` on the first-pass GDS of run 09 did not finish in the
+session: before its timing checks reported, it passed lock, size, design,
+structure, bench, coverage, equiv, gatesim (final netlist included),
+mutants and rtl, and failed lvs (2,854 shorts) and drc (17 of 20 rule
+items), both from the router's unrepaired violations (`runs/09_first_full_pass.rst`).
+
 On the clock-stage netlist of run 09 these sign-off checks were run alone
 (`--only`, `-D final=4_1_cts`) and passed: gatesim (24 of 24 runs, synthesized
 and clock-stage netlists, three random starts and all ones), size, equiv,
@@ -89,8 +95,9 @@ Open (issue of the first full pass):
   machine's 47 GB; two passes leave 9,455 violations, most of them M2
   end-of-line keep-out at the cells' pins (run 09). The stage stops after pass
   `DRT_END_ITER` (counted from 0, default 1), and no run has yet routed clean.
-- So the full `signoff run` in both modes has not been made on a routed
-  GDS, and `runs/signoff.csv` and the pending rows wait on it.
+- So no full `signoff run` in both modes has finished on a routed GDS
+  (run 09's stopped in its timing checks), and `runs/signoff.csv` and the
+  pending rows for the command's own checks wait on it.
 - The clock tree misses its limits: core_clk insertion 442 ps against 350
   and skew 124 ps against 80 on the routed wires (run 09; the placement
   estimate of run 07 read 734 and 165 ps), and 87.6% of core_clk flops are
