@@ -4,8 +4,8 @@ First full pass to GDS and sign-off
 The flow was rebuilt from an empty build folder on a new machine with 12
 threads for the stages, and taken through hold repair with delay cells,
 global route, one detailed-route pass, fill and GDS to the first full
-``signoff run`` in both modes. Flow commit ``e9252dd``; the sign-off
-figures below are from that run.
+``signoff run`` in both modes. Flow commit ``e9252dd`` to detailed route,
+with the fill stage of ``8b629ee`` (fillers of both thresholds).
 
 Rebuild to the clock tree
 -------------------------

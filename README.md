@@ -13,7 +13,8 @@ The RTL is frozen. The outline is a core of 293.65 x 196.02 um in a die of
 needs a reason from a report, a review finding or a failing test.
 
 The picture is the routed design, M2 to M7 (`doc/layout.png`, made by `make
-layout-picture` from the GDS of run 09, flow commit `e9252dd`, routed with
+layout-picture` from the GDS of run 09, flow commits `e9252dd` and
+`8b629ee` (fill), routed with
 `make route DRT_END_ITER=0`). That route stopped after its first pass and
 holds 55,082 detailed-route violations, so the picture shows the floorplan
 and wiring, not a clean layout. The SRAM row lies along the bottom edge.
