@@ -191,7 +191,7 @@ Full sign-off run (not finished)
 ``signoff run signoff/anatase_ltc.toml -j 12`` on the first-pass GDS,
 with both modes configured, printed these verdicts before the session
 ended it during its timing checks; timing, power, IR drop, placement,
-macros, grid, routing and crossings had not reported, and no verdict line
+macros, grid and routing had not reported, and no verdict line
 or ``report.json`` was written, so nothing was recorded in
 ``runs/signoff.csv``:
 
@@ -214,6 +214,12 @@ or ``report.json`` was written, so nothing was recorded in
             M6.S.2 14, V3.S.2 11, M5.AUX.3 10, M3.S.6 8, M6.S.1 8,
             M2.S.6 5, V3.S.1 5, and 5 more rules (sampled windows)
     PASS  rtl          7 of 7 items passed, 998 s
+    PASS  crossings    10 of 10 items passed, 1817 s
+
+Of the timing reports, those of func at the slow and fast corners and of
+shift at the typical and fast corners were written before the stop, and
+only their first lines were read: the shift-mode hold reports begin with
+-70.4 ps (typical) and -52.3 ps (fast). The command had not judged them.
 
 The LVS shorts and DRC markers are the detailed router's unrepaired
 violations of a single pass. Gate-level simulation of the final netlist
