@@ -190,8 +190,8 @@ Full sign-off run (not finished)
 
 ``signoff run signoff/anatase_ltc.toml -j 12`` on the first-pass GDS,
 with both modes configured, printed these verdicts before the session
-ended it during its timing checks; timing, power, IR drop, placement,
-macros, grid and routing had not reported, and no verdict line
+ended it during its timing checks; timing, power, IR drop, macros, grid
+and routing had not reported, and no verdict line
 or ``report.json`` was written, so nothing was recorded in
 ``runs/signoff.csv``:
 
@@ -215,6 +215,7 @@ or ``report.json`` was written, so nothing was recorded in
             M2.S.6 5, V3.S.1 5, and 5 more rules (sampled windows)
     PASS  rtl          7 of 7 items passed, 998 s
     PASS  crossings    10 of 10 items passed, 1817 s
+    PASS  placement    4 of 4 items passed, 2234 s
 
 Of the timing reports, those of func at the slow and fast corners and of
 shift at the typical and fast corners were written before the stop, and

@@ -60,7 +60,7 @@ rests on the typical-only SRAM models and is an estimate.
 A full `signoff run` on the first-pass GDS of run 09 did not finish in the
 session: before its timing checks reported, it passed lock, size, design,
 structure, bench, coverage, equiv, gatesim (final netlist included),
-mutants, rtl and crossings, and failed lvs (2,854 shorts) and drc (17 of 20 rule
+mutants, rtl, crossings and placement, and failed lvs (2,854 shorts) and drc (17 of 20 rule
 items), both from the router's unrepaired violations (`runs/09_first_full_pass.rst`).
 
 On the clock-stage netlist of run 09 these sign-off checks were run alone
