@@ -242,7 +242,9 @@ foreach pin $sinks {
     incr total
     set net [get_nets -of_objects $pin]
     set behind 0
-    for {set level 0} {$level < 12 && !$behind} {incr level} {
+    # The planned trunk puts a region's gate up to 13 cells above its
+    # deepest flops, so the walk goes as deep as the region walk above
+    for {set level 0} {$level < 60 && !$behind} {incr level} {
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
         if {$driver eq ""} {
             break
