@@ -11,7 +11,7 @@ SCRATCH      := /var/cache/anatase_ltc/work_flow
 
 NUM_CORES    ?= 6
 # Last pass of the detailed router, counted from 0 (see flow/detail_route.tcl)
-DRT_END_ITER ?= 1
+DRT_END_ITER ?= 29
 RULE_ENGINES ?= 8
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 OPENROAD     ?= openroad
