@@ -29,7 +29,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        (``gate_force`` of the reset synchronizer).
      - gate-level bench from random and all-ones starts (sign-off
        ``gatesim``, passed on the synthesized, clock-stage and first-pass
-       routed netlists in run 09);
+       routed netlists in runs 09 and 10);
        ``reset_core`` followed by arming
    * - R2
      - The rule table sat in the rule region, whose clock runs only while a
@@ -71,7 +71,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - first trial placement; floorplan check script (orientation and pin
        channels); global route without overflow in runs 08 and 09;
        detailed route not yet clean (9,455 violations after two passes in
-       run 09, not yet sorted by place)
+       run 09, not yet sorted by place); sign-off ``macros`` (11 of 11)
+       and ``placement`` passed in run 10
    * - R6
      - With ``evt_ready`` low, a summary formed while the stream register
        held an earlier one was lost without a count.
@@ -107,14 +108,18 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        balanced after the leaf trees are built.
      - own clock script: insertion and skew per region against the trunk
        plan (run 07: the regions are built and measured, and miss the plan's
-       insertion and skew)
+       insertion and skew; run 09 on the routed wires: the event region
+       442.2 ps and 73.6 ps of skew at the slow corner against its 40 ps
+       budget); sign-off ``slack`` in run 10: the event region's local
+       gate enables are the worst setup paths of the block (-65.2 ps)
    * - R10
      - The enable budget assumed the gate sees the clock 110 ps early, where
        the plan's own split gives 135 ps.
      - minor
      - 135 ps, about 720 ps for an enable after uncertainty and OCV.
      - setup at each regional gate at the slow corner (sign-off ``slack``,
-       gating checks)
+       gating checks; run 10 on the routed layout: all 13 regional gates
+       meet it, worst +66.5 ps at lane group B0, the rule region +76.0 ps)
    * - R11
      - ``cells = 100000`` lets the size check pass up to 150,000 cells, and
        the limits hold no insertion delay or skew.

@@ -101,3 +101,13 @@ the detailed router's count.
      - 55,082 after the first pass; 9,455 after the second (two-pass run,
        database lost)
      - 177,640 instances after hold repair
+   * - 10 full sign-off
+     - ca284f7 (layout of run 09)
+     - full ``signoff run`` in both modes at three corners, recorded
+     - -65.2 (sign-off, func, slow)
+     - -1,090 (105 endpoints)
+     - -40.9 func fast (326 endpoints); -104.1 removal in shift
+     - 0
+     - 55,082 (router); sign-off: 5,384 route shorts, 2,854 LVS shorts,
+       17 DRC rules
+     - cell area 25,489 um2 in a core of 57,562 um2; 61.4 mW (estimate)

@@ -29,39 +29,45 @@ table in `runs/index.rst`.
 
 ## Targets and results
 
-Figures are from run 09 (`runs/09_first_full_pass.rst`, flow commit
-`e9252dd`) unless the row says otherwise. Timing is from the flow's own
-estimates at global route with propagated clocks, not sign-off timing: the
-full `signoff run` has not been made on a routed layout yet. SRAM timing
-rests on the typical-only SRAM models and is an estimate.
+Figures are from run 10 (`runs/10_full_signoff.rst`), the full `signoff
+run` in both modes at the three corners on the first-pass layout of run 09
+(flow commit `e9252dd`, fill of `8b629ee`, tree of commit `ca284f7`),
+unless the row says otherwise. Its figures are in `runs/signoff.csv`.
+SRAM timing and power rest on the typical-only SRAM models and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, core_clk, slow corner, func | WNS >= 0 | -65.6 ps, TNS -2,461 ps at global route | run 09, `5_1_grt` stage |
-| Hold, slow and fast corners | >= 0 | -43.0 ps at global route, after 27,351 hold cells | run 09 |
-| Setup, shift mode | WNS >= 0 | +2.6 ps at placement (run 04); not measured after the tree | open |
+| Setup, func, slow corner | WNS >= 0 | -65.2 ps, 105 endpoints, -1.09 ns in all (fails); typical +95.4, fast +160.0 | sign-off, run 10 |
+| Hold, func | >= 0 | -28.0 slow, -18.2 typical, -40.9 ps fast (326 endpoints, SRAM inputs) (fails) | sign-off, run 10 |
+| Setup and removal, shift | >= 0 | setup -624.5 ps slow, removal -104.1 ps slow, both at the reset pins (fails); hold as in func | sign-off, run 10 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 12 | bench, worst over all runs |
 | Event latency, bursts of short sets | outside the bound (see specification) | 16 | bench |
-| core_clk insertion delay, skew | 350 ps, 80 ps | 442.2 and 124.2 ps slow, 223.3 and 60.3 ps fast (fails) | run 09, `make check-clocks` on the routed wires |
+| core_clk insertion delay, skew | 350 ps, 80 ps | 442.2 and 124.2 ps slow, 223.3 and 60.3 ps fast (fails); sign-off reads a mean arrival of 546.4 ps and 80.4 ps of skew | run 09, `make check-clocks` on the routed wires; sign-off run 10 |
+| Clock slew | 60 ps | 118.0 ps on 136 of 30,124 clock pins (fails) | sign-off, run 10 |
 | Receive clocks insertion, skew | 350 ps, 80 ps | 165.3 and 165.1 ps, 10.8 and 13.3 ps | run 09 |
 | apb_clk insertion, skew | 350 ps, 80 ps | 128.4 ps, 1.1 ps | run 09 |
-| core_clk flops behind a clock gate | >= 90% | 87.6% (fails) | run 09 |
+| core_clk flops behind a clock gate | >= 90% | 87.6% as the check of run 09 counted; 97.9% counted to the gates (the check's walk stopped 12 cells up; fixed, rerun open) | run 09, run 10 |
 | SLVT share of cells | <= 35% | 15.3% | run 09 |
 | Global route overflow | 0 | 0 (usage 31.6%, 1,538,272 um of wire) | run 09 |
 | Detailed route violations | 0 | 55,082 after the first pass, 9,455 after the second | run 09 |
+| DRC, LVS | clean | 17 DRC rules (1,621 markers on 126 of 630 windows), 2,854 LVS shorts, 0 opens (fails) | sign-off, run 10 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.38% of branches | `signoff --only coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, in CI |
 | Synthesized cells | planned size | 127,513 cells, 30,467 um2 | synthesis, RULE_ENGINES 8 |
 | Utilization | 53% at floorplan | 57.7% after placement and repair (run 07), 66.2% routed with clock and hold cells (run 09) | `make check-clocks` |
-| Static IR drop | <= 3% per rail | not run | open |
+| Static IR drop | <= 3% per rail | 1.39% VDD, 1.25% VSS (estimate: SRAM power from the limits) | sign-off, run 10 |
+| Power, workload at typical | none | 61.4 mW, 54.6 of it in the SRAMs (estimate) | sign-off, run 10 |
 
-A full `signoff run` on the first-pass GDS of run 09 did not finish in the
-session: before its timing checks reported, it passed lock, size, design,
-structure, bench, coverage, equiv, gatesim (final netlist included),
-mutants, rtl, crossings and placement, and failed lvs (2,854 shorts) and drc (17 of 20 rule
-items), both from the router's unrepaired violations (`runs/09_first_full_pass.rst`).
+The full `signoff run` of run 10 ends SIGNOFF FAIL: 22 checks pass (lock,
+size, design, structure, bench, coverage, equiv, placement, gatesim with
+the final netlist, mutants, rtl, crossings, grid, power, parasitics,
+corners, ir, exceptions, constrained, sdc, macros, goals), and routing,
+drc, lvs, slack, clocks and electrical fail. Every failing item stands in
+`signoff/pending` with its figure; the layout checks fail on the router's
+unrepaired violations of a single pass.
 
 On the clock-stage netlist of run 09 these sign-off checks were run alone
 (`--only`, `-D final=4_1_cts`) and passed: gatesim (24 of 24 runs, synthesized
@@ -95,20 +101,28 @@ Open (issue of the first full pass):
   threads each pass over the whole block takes 36 to 55 minutes and the
   machine's 47 GB; two passes leave 9,455 violations, most of them M2
   end-of-line keep-out at the cells' pins (run 09). The stage stops after pass
-  `DRT_END_ITER` (counted from 0, default 1), and no run has yet routed clean.
-- So no full `signoff run` in both modes has finished on a routed GDS
-  (run 09's stopped in its timing checks), and `runs/signoff.csv` and the
-  pending rows for the command's own checks wait on it.
+  `DRT_END_ITER` (counted from 0, now 29 by default) or once clean, and no
+  run has yet routed clean. So the layout checks of sign-off fail (run 10:
+  2,854 LVS shorts, 17 DRC rules, 5,384 route shorts).
 - The clock tree misses its limits: core_clk insertion 442 ps against 350
   and skew 124 ps against 80 on the routed wires (run 09; the placement
   estimate of run 07 read 734 and 165 ps), and 87.6% of core_clk flops are
-  gated against 90%. Two gating levels and three tree
-  levels below each gate put the sinks near 640 ps; the bank and event
-  regions come late where balancing overshot. The skew is also why 11,450
-  shift paths need hold cells.
-- Setup misses by 66 ps at global route on the SRAM data and address
-  inputs, where the hold cells' overshoot lies, and at an event-region gate
-  enable; hold misses by 43 ps.
+  gated as the check counted it (97.9% counted to the gates: the check's
+  walk stopped 12 cells up, and now goes 60). The balancing step pads
+  every early sink up to the latest with 8,372 BUFx2 stages; those chains
+  set the insertion delay and the 136 clock pins over the 60 ps clock slew
+  limit, and the bank and event regions come late where balancing
+  overshot. The skew is also why 11,450 shift paths need hold cells. The
+  own check reads less insertion than sign-off's mean arrival (442 against
+  546 ps), and the cause is not yet found.
+- Sign-off timing (run 10): func setup misses by 65.2 ps at the slow
+  corner on local clock-gate enables in the event and rule regions and on
+  queue SRAM write data; hold misses at every corner on SRAM inputs (-40.9
+  ps, 326 endpoints, fast). In shift mode the reset pins, taken straight to
+  the logic when `scan_mode` is 1, miss setup by 624.5 ps into the
+  receive domains' control synchronizers and removal by 104.1 ps at the
+  reset synchronizers. 11 input ports have no input buffer, and up to 123
+  pins exceed the 320 ps slew limit.
 - Five mutants survive. For each, no test at the ports can tell it from
   the design: a history bank's wake term stuck at 1 (`ltc_history_bank.v:31`)
   and the reset synchronizer's release count stuck (`ltc_reset_sync.v:47`)
