@@ -141,6 +141,14 @@ What follows
   ``DRT_END_ITER`` 29 (run 11).
 - The clock tree: the balancing step pads early sinks up to the latest
   one with 8,372 BUFx2 stages, which sets the insertion delay, the clock
-  slew misses and much of the skew that the hold cells then repair.
+  slew misses and much of the skew that the hold cells then repair. Read
+  on the tree before balancing (``4_1_tree.odb``, placement estimate, slow
+  corner), the 25,169 core_clk sinks arrive between 420.5 and 640.6 ps
+  (median 543.1, 90th percentile 586.3, 99th 615.5); the latest are the
+  decoder and former flops of lanes 2 and 3 in lane group B0 and the other
+  lane groups' flops behind their second, local gates (613.9 to 640.6 ps),
+  while the banks (444 to 491 ps), the registers and the event region end
+  near 500. Balancing every sink to the latest one therefore sets the
+  insertion delay; the late local-gate branches are the ones to shorten.
 - Input buffers on the 11 ports, a post-route repair of slew, and the
   reset budget of shift mode.
