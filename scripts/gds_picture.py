@@ -20,15 +20,25 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Show the routing layers and the macros, not the cell interiors
-routing = {"M2", "M3", "M4", "M5", "M6", "M7"}
+# Show the signal layers M2 to M4, each in a solid colour of its own, and
+# leave out the cell interiors and the supply straps of M5 and M6, which
+# would hide the wiring; where the wiring is dense, the regions show
+colours = {
+    "M2": 0x1f4e9a,
+    "M3": 0xb22222,
+    "M4": 0x2e8b57,
+}
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
     match = re.search(r"\b(M\d)\s+drawing", node.name or "")
-    node.visible = match is not None and match.group(1) in routing
+    node.visible = match is not None and match.group(1) in colours
     if node.visible:
+        colour = colours[match.group(1)]
+        node.fill_color = colour
+        node.frame_color = colour
         node.dither_pattern = 0
+        node.transparent = False
     iterator.next()
 
 view.zoom_fit()
