@@ -111,3 +111,13 @@ the detailed router's count.
      - 55,082 (router); sign-off: 5,384 route shorts, 2,854 LVS shorts,
        17 DRC rules
      - cell area 25,489 um2 in a core of 57,562 um2; 61.4 mW (estimate)
+   * - 11 clean route
+     - b706deb
+     - detailed route to zero violations (8 passes), fill, GDS; sign-off
+       drc, lvs and routing pass
+     - as run 10 until re-timed
+     - as run 10
+     - as run 10
+     - 0
+     - 0 after pass 7
+     - 169,481 cells placed, 66.2% of the core, 594,470 fillers

@@ -12,12 +12,11 @@ The RTL is frozen. The outline is a core of 293.65 x 196.02 um in a die of
 297.97 x 200.34 um (53% utilization at the floorplan). A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
-The picture is the routed design, M2 to M7 (`doc/layout.png`, made by `make
-layout-picture` from the GDS of run 09, flow commits `e9252dd` and
-`8b629ee` (fill), routed with
-`make route DRT_END_ITER=0`). That route stopped after its first pass and
-holds 55,082 detailed-route violations, so the picture shows the floorplan
-and wiring, not a clean layout. The SRAM row lies along the bottom edge.
+The picture is the routed design, M2 (blue), M3 (red) and M4 (green), from
+the GDS of run 11 (`doc/layout.png`, made by `make layout-picture`, flow
+commit `b706deb`), whose detailed route is clean. The eight history SRAMs
+and the four queue macros stand in the row along the bottom edge (white);
+the lane groups, the rule region and the event region fill the rows above.
 
 ![Routed design](doc/layout.png)
 
@@ -52,8 +51,8 @@ estimates.
 | core_clk flops behind a clock gate | >= 90% | 87.6% as the check of run 09 counted; 97.9% counted to the gates (the check's walk stopped 12 cells up; fixed, rerun open) | run 09, run 10 |
 | SLVT share of cells | <= 35% | 15.3% | run 09 |
 | Global route overflow | 0 | 0 (usage 31.6%, 1,538,272 um of wire) | run 09 |
-| Detailed route violations | 0 | 55,082 after the first pass, 9,455 after the second | run 09 |
-| DRC, LVS | clean | 17 DRC rules (1,621 markers on 126 of 630 windows), 2,854 LVS shorts, 0 opens (fails) | sign-off, run 10 |
+| Detailed route violations | 0 | 0 after pass 7 (55,082, 9,455, 7,394, 239, 15, 1, 1, 0) | run 11 |
+| DRC, LVS, route check | clean | clean: no rule beyond a stock block's on the 126 sampled windows, no short, no open | `signoff --only drc,lvs,routing`, run 11 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.38% of branches | `signoff --only coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff --only mutants`, in CI |
 | Synthesized cells | planned size | 127,513 cells, 30,467 um2 | synthesis, RULE_ENGINES 8 |
@@ -85,25 +84,29 @@ Closed:
   the twelve-run testbench; line and branch coverage and mutants run in CI.
 - Constraints for both modes, passing `signoff --early` on the placed
   database (in CI with the floorplan check and its failing case).
-- The flow from synthesis to detailed route: scan flops swapped and 17
-  chains stitched by location, the planned trunk built by query with leaf
-  trees and balancing, hold repair with delay cells, global route without
-  overflow, and a capped detailed route.
+- The flow from synthesis to GDS: scan flops swapped and 17 chains
+  stitched by location, the planned trunk built by query with leaf trees
+  and balancing, hold repair with delay cells, global route without
+  overflow, a detailed route that ends clean (run 11), fill and the GDS.
+  Sign-off's drc, lvs and routing checks pass on it.
+- A full `signoff run` in both modes at the three corners, recorded in
+  `runs/signoff.csv`, with every failing item in `signoff/pending` (run
+  10 on the first-pass layout).
 - The own scripts: the clock check, the scan shift check (17 of 17 chains
-  shift on the final netlist of run 09) and the four-state reset check (no
+  shift on the final netlist of run 11) and the four-state reset check (no
   control output unknown on the final netlist), each with its failing case.
-  The clock check fails on the routed wires (below), and its misses stand
-  in `signoff/pending` under the project's own keys.
+  The clock check fails on insertion and skew (below), and those misses
+  stand in `signoff/pending` under the project's own keys.
 
-Open (issue of the first full pass):
+Open:
 
-- Detailed routing is too slow and too dirty for one working day. At 12
-  threads each pass over the whole block takes 36 to 55 minutes and the
-  machine's 47 GB; two passes leave 9,455 violations, most of them M2
-  end-of-line keep-out at the cells' pins (run 09). The stage stops after pass
-  `DRT_END_ITER` (counted from 0, now 29 by default) or once clean, and no
-  run has yet routed clean. So the layout checks of sign-off fail (run 10:
-  2,854 LVS shorts, 17 DRC rules, 5,384 route shorts).
+- Detailed routing is slow on this machine: at 12 threads each of the
+  first three passes over the whole block takes 38 to 65 minutes and the
+  machine's 47 GB. The stage stops after pass
+  `DRT_END_ITER` (counted from 0, 29 by default) or once clean. Run 11
+  routed clean after pass 7 in 2 h 57 min, and sign-off's drc, lvs and
+  routing checks pass on it; a routing ECO on this block costs about as
+  much again, so timing should be closed before routing.
 - The clock tree misses its limits: core_clk insertion 442 ps against 350
   and skew 124 ps against 80 on the routed wires (run 09; the placement
   estimate of run 07 read 734 and 165 ps), and 87.6% of core_clk flops are
