@@ -70,9 +70,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        12 um channel.
      - first trial placement; floorplan check script (orientation and pin
        channels); global route without overflow in runs 08 and 09;
-       detailed route not yet clean (9,455 violations after two passes in
-       run 09, not yet sorted by place); sign-off ``macros`` (11 of 11)
-       and ``placement`` passed in run 10
+       sign-off ``macros`` (11 of 11) and ``placement`` passed in run 10;
+       detailed route clean in run 11, where sign-off ``routing``, ``drc``
+       and ``lvs`` pass
    * - R6
      - With ``evt_ready`` low, a summary formed while the stream register
        held an earlier one was lost without a count.
