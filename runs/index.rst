@@ -121,3 +121,12 @@ the detailed router's count.
      - 0
      - 0 after pass 7
      - 169,481 cells placed, 66.2% of the core, 594,470 fillers
+   * - 12 full sign-off, clean layout
+     - adec99c (layout of run 11)
+     - full ``signoff run``, ended by the session in its timing audits
+     - -64.6 (sign-off, func, slow)
+     - -1,118 (97 endpoints)
+     - -36.6 func fast (322 endpoints); -103.0 removal in shift
+     - 0
+     - 0; sign-off drc and lvs pass
+     - as run 11

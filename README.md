@@ -65,8 +65,13 @@ size, design, structure, bench, coverage, equiv, placement, gatesim with
 the final netlist, mutants, rtl, crossings, grid, power, parasitics,
 corners, ir, exceptions, constrained, sdc, macros, goals), and routing,
 drc, lvs, slack, clocks and electrical fail. Every failing item stands in
-`signoff/pending` with its figure; the layout checks fail on the router's
-unrepaired violations of a single pass.
+`signoff/pending` with its figure; the layout checks failed there on the
+router's unrepaired violations of a single pass. On the clean layout of
+run 11 they pass (`--only drc,lvs,routing`), and a second full run
+(run 12, ended by the session before its timing audits, IR drop and
+routing reported) passed drc and lvs and read setup -64.6 ps and hold
+-36.6 ps in func mode, with no failing item outside `signoff/pending`
+among the checks that reported.
 
 On the clock-stage netlist of run 09 these sign-off checks were run alone
 (`--only`, `-D final=4_1_cts`) and passed: gatesim (24 of 24 runs, synthesized
