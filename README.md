@@ -48,7 +48,7 @@ estimates.
 | Clock slew | 60 ps | 118.0 ps on 136 of 30,124 clock pins (fails) | sign-off, run 10 |
 | Receive clocks insertion, skew | 350 ps, 80 ps | 165.3 and 165.1 ps, 10.8 and 13.3 ps | run 09 |
 | apb_clk insertion, skew | 350 ps, 80 ps | 128.4 ps, 1.1 ps | run 09 |
-| core_clk flops behind a clock gate | >= 90% | 87.6% as the check of run 09 counted; 97.9% counted to the gates (the check's walk stopped 12 cells up; fixed, rerun open) | run 09, run 10 |
+| core_clk flops behind a clock gate | >= 90% | 97.9% (24,615 of 25,153); run 09's 87.6% came from a walk that stopped 12 cells up | `make check-clocks`, run 11 |
 | SLVT share of cells | <= 35% | 15.3% | run 09 |
 | Global route overflow | 0 | 0 (usage 31.6%, 1,538,272 um of wire) | run 09 |
 | Detailed route violations | 0 | 0 after pass 7 (55,082, 9,455, 7,394, 239, 15, 1, 1, 0) | run 11 |
@@ -114,9 +114,8 @@ Open:
   much again, so timing should be closed before routing.
 - The clock tree misses its limits: core_clk insertion 442 ps against 350
   and skew 124 ps against 80 on the routed wires (run 09; the placement
-  estimate of run 07 read 734 and 165 ps), and 87.6% of core_clk flops are
-  gated as the check counted it (97.9% counted to the gates: the check's
-  walk stopped 12 cells up, and now goes 60). The balancing step pads
+  estimate of run 07 read 734 and 165 ps); the gated share passes at
+  97.9% (run 11). The balancing step pads
   every early sink up to the latest with 8,372 BUFx2 stages; those chains
   set the insertion delay and the 136 clock pins over the 60 ps clock slew
   limit, and the bank and event regions come late where balancing
