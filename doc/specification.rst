@@ -642,6 +642,15 @@ Every clock gate's test enable is ``scan_en``, so every gate is open during
 shift, and ``scan_mode`` replaces each reset synchronizer's output with its
 raw reset pin.
 
+The tester holds every reset pin high for the whole of a shift and asserts
+a reset only outside shift, with the clocks stopped or in a capture cycle
+of its own. The shift constraints therefore set the four reset pins
+constant, and no reset budget applies in shift. The four clocks are
+separate test clocks of one 10 ns period, launched together. Each chain is
+on one clock, so no shift path crosses between them. The D pins of the scan
+flops stay timed in shift against those clocks, and the paths into the
+synchronizers' first stages keep the 800 ps bound of the functional mode.
+
 There are 17 scan chains, each on one clock: 12 on ``core_clk``, 2 on
 ``rxa_clk``, 2 on ``rxb_clk`` and 1 on ``apb_clk``. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 11 are ``core_clk``, 12 and
@@ -722,10 +731,11 @@ Floorplan
 The core is a rectangle of width to height 1.5:1, sized for 53%
 utilization, macros included. Synthesis of the frozen RTL gives 30,467 um2
 of instances, of which 12,360 um2 are SRAM, so the core is
-293.65 x 196.02 um. With a 2.16 um margin on every side the die is
-297.97 x 200.34 um. This outline is fixed: the RTL is frozen, and a later
-RTL change needs a reason from a report, a review finding or a failing
-test.
+293.652 x 196.02 um (5,438 sites by 726 rows). With a 2.16 um margin on
+every side the die is 297.972 x 200.34 um, 59,696 um2 at an aspect of
+1.487. This outline is fixed at RTL freeze, and the floorplan takes these
+figures rather than sizing the core from each synthesis. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 .. code-block:: text
 

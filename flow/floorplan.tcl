@@ -6,11 +6,9 @@ source $::env(PROJECT_ROOT)/flow/load.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Size the core from the synthesized area, macros included
-set utilization 0.53
-set aspect 1.5
-set site_width 0.054
-set row_height 0.270
+# Fixed outline, derived at RTL freeze in the specification (Floorplan)
+set core_width 293.652
+set core_height 196.02
 set margin 2.16
 
 set cell_area 0.0
@@ -18,9 +16,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_width [expr {ceil(sqrt($aspect * $cell_area / $utilization) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-puts [format "floorplan: %.0f um2 of instances, core %.3f x %.3f um" $cell_area $core_width $core_height]
+puts [format "floorplan: %.0f um2 of instances, %.1f%% of the fixed core %.3f x %.3f um" \
+    $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
