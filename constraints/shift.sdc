@@ -46,6 +46,7 @@ set_load 5 [all_outputs]
 # Test controls
 # Shift mode. scan_en at 1 selects the scan input of every scan flop and opens
 # every clock gate, and scan_mode at 1 takes each reset straight from its pin.
+# The D pins of the scan flops stay timed, against the same 10 ns clocks.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -86,14 +87,13 @@ for {set chain 0} {$chain < 17} {incr chain} {
     set_output_delay {*}$outside -min 0 [get_ports "scan_out[$chain]"]
 }
 
-# Resets, driven by the tester in step with each clock
-# With scan_mode at 1 a reset pin reaches the first stage of other domains'
-# synchronizers, whose 800 ps bound counts from the pin, so the budget is 200 ps.
-foreach {port clock} {core_rst_n core_clk rxa_rst_n rxa_clk rxb_rst_n rxb_clk apb_presetn apb_clk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 200 [get_ports $port]
-    set_input_delay {*}$outside -min 0 [get_ports $port]
-}
+# Resets
+# The test procedure holds every reset pin high for the whole shift, and
+# asserts a reset only outside shift, so the pins are constants here. With
+# scan_mode at 1 each pin reaches the logic around its synchronizer, and a
+# budget on a pin that never moves would only time a path that never
+# launches.
+set_case_analysis 1 [get_ports {core_rst_n rxa_rst_n rxb_rst_n apb_presetn}]
 
 # Synchronizers
 # Only the path into the first stage crosses. It carries a Gray-coded pointer or

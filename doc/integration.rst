@@ -39,6 +39,12 @@ asynchronously; the block holds it internally until the fourth rising edge
 of its own clock after release. Keep ``scan_en`` and ``scan_mode`` at 0 in
 functional operation.
 
+During scan shift (``scan_en`` and ``scan_mode`` at 1, every clock at
+10 ns) the tester must hold all four reset pins high. With ``scan_mode`` at
+1 a reset pin reaches the logic directly, and the shift constraints were
+built with the pins constant, so a reset that moves during shift is not
+timed.
+
 Port budgets
 ------------
 

@@ -37,11 +37,6 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
-name = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "apb_presetn"]
-modes = ["shift"]
-input_ns = [0.0, 0.2]
-
-[[timing.port]]
 name = ["rxa_data", "rxa_block_start", "rxa_sync_header", "rxa_valid", "rxb_data", "rxb_block_start", "rxb_sync_header", "rxb_valid"]
 modes = ["shift"]
 input_ns = [0.06, 0.4]
@@ -83,7 +78,7 @@ reason = "asynchronous reset pins, each into its own two-flop synchronizer with 
 scheme = "other"
 from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "apb_presetn"]
 modes = ["shift"]
-reason = "scan_mode takes each reset straight from its pin around the synchronizer, and the tester drives it in step with the clock"
+reason = "scan_mode takes each reset straight from its pin around the synchronizer; the test procedure holds every reset pin high during shift, so the shift constraints set them constant"
 
 # Synchronizers
 [[crossing]]
