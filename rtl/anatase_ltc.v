@@ -450,13 +450,14 @@ module anatase_ltc #(
     wire [15:0] apb_request_address;
     wire [31:0] apb_request_wdata;
     wire        register_ack;
+    wire        register_reset_notice;
     wire [31:0] register_rdata;
     wire        register_error;
 
     ltc_apb_if u_apb (
         .apb_clk         (apb_clk),
         .apb_reset       (apb_reset),
-        .core_reset      (core_reset),
+        .reset_notice    (register_reset_notice),
         .apb_psel        (apb_psel),
         .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),
@@ -482,6 +483,7 @@ module anatase_ltc #(
         .request_address   (apb_request_address),
         .request_wdata     (apb_request_wdata),
         .ack               (register_ack),
+        .reset_notice      (register_reset_notice),
         .rdata             (register_rdata),
         .error             (register_error),
         .armed             (armed),

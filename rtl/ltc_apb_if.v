@@ -3,7 +3,7 @@
 module ltc_apb_if (
     input  wire        apb_clk,
     input  wire        apb_reset,
-    input  wire        core_reset,
+    input  wire        reset_notice,
     input  wire        apb_psel,
     input  wire        apb_penable,
     input  wire        apb_pwrite,
@@ -21,7 +21,7 @@ module ltc_apb_if (
     input  wire        error
 );
 
-    // Synchronize the core handshake and reset
+    // Synchronize the core handshake and reset notice
     wire ack_sync;
     wire core_down;
 
@@ -33,7 +33,7 @@ module ltc_apb_if (
 
     ltc_sync u_core_reset_sync (
         .clk (apb_clk),
-        .d   (core_reset),
+        .d   (reset_notice),
         .q   (core_down)
     );
 

@@ -10,6 +10,7 @@ module ltc_registers #(
     input  wire [15:0]                  request_address,
     input  wire [31:0]                  request_wdata,
     output reg                          ack,
+    output reg                          reset_notice,
     output reg  [31:0]                  rdata,
     output reg                          error,
     output reg  [1:0]                   armed,
@@ -58,6 +59,16 @@ module ltc_registers #(
     end
 
     wire start = request_sync & ~request_previous;
+
+    // Tell the APB side of a core reset until its request is down. A reset
+    // shorter than an apb_clk cycle is otherwise missed there, and a request
+    // raised across it waits for good on a core that ignores it.
+    always @(posedge core_clk) begin
+        if (core_reset)
+            reset_notice <= 1'b1;
+        else if (~request_sync)
+            reset_notice <= 1'b0;
+    end
 
     // Capture the access
     reg        access_write;

@@ -88,8 +88,8 @@ reason = "receive FIFO pointers and overflow counts, in Gray code; synthesis mer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers/armed*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime1*", "u_rxb_reset/reset_retime1*"]
-reason = "arm bits and domain resets, levels held for many cycles"
+from = ["u_registers/armed*", "u_registers/reset_notice*", "u_core_reset/reset_retime2*", "u_rxa_reset/reset_retime1*", "u_rxb_reset/reset_retime1*"]
+reason = "arm bits, domain resets and the core reset notice to the APB side, levels held for many cycles"
 
 [[crossing]]
 scheme = "synchroniser"
