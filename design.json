@@ -86,15 +86,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=saturation +saturate",
-      "+test=reset_core",
+      "+test=saturation,run_exact +saturate",
+      "+test=reset_core,reset_short",
       "+test=reset_rxa",
       "+test=reset_rxb",
       "+test=reset_apb",
       "+test=equalization +apb_ns=4",
       "+test=cross_lane +apb_ns=4",
       "+test=timeouts +apb_ns=4",
-      "+test=history +apb_ns=4",
+      "+test=history,record_pair,cut_short,rearm_flush +apb_ns=4",
       "+test=backpressure +apb_ns=4",
       "+test=skp +apb_ns=4"
     ]

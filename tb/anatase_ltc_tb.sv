@@ -477,23 +477,31 @@ module anatase_ltc_tb;
 
   `include "ltc_tests.svh"
   `include "tb/ltc_history_tests.svh"
+  `include "ltc_directed.svh"
 
-  // Watchdog
-  // The saturation run also drives a run past the 65,535-set limit, about 240 us at line rate.
-  initial begin
-    #1;
-    if (test_name == "saturation") #399999;
-    else #149999;
-    $display("ERROR  watchdog expired in test %s", test_name);
-    $display("BENCH FAIL");
-    $finish;
-  end
+  // Tests of this run, separated by commas
+  string test_list[$];
 
-  initial begin
-    model = new(48);
-    sb.model = model;
-    start_up();
-    case (test_name)
+  function automatic void split_tests();
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Simulated time each test may take; a run past 65,535 sets is about 240 us at line rate
+  function automatic longint test_budget_ns(string name);
+    case (name)
+      "saturation": return 400000;
+      "run_exact": return 300000;
+      default: return 150000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "saturation": begin
         test_saturation();
@@ -509,16 +517,43 @@ module anatase_ltc_tb;
       "history": test_history();
       "backpressure": test_backpressure();
       "skp": test_skp();
-      default: fail($sformatf("unknown test %s", test_name));
+      "reset_short": test_reset_short();
+      "record_pair": test_record_pair();
+      "cut_short": test_cut_short();
+      "run_exact": test_run_exact();
+      "rearm_flush": test_rearm_flush();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Watchdog
+  initial begin
+    longint budget = 0;
+    #0.5;
+    foreach (test_list[i]) budget += test_budget_ns(test_list[i]);
+    #(budget - 1);
+    $display("ERROR  watchdog expired in test %s", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    model = new(48);
+    sb.model = model;
+    void'($value$plusargs("test=%s", test_name));
+    split_tests();
+    start_up();
+    foreach (test_list[i]) begin
+      $display("[%0t] test %s starting", $realtime, test_list[i]);
+      run_test(test_list[i]);
+    end
     if (worst_latency >= 0) begin
       $display("FIGURE event_latency_cycles %0d", worst_latency);
       if (worst_latency > 16) fail($sformatf("summary latency %0d exceeds 16 cycles", worst_latency));
     end
-    // A burst of three short sets: the third waits two windows behind the first
     if (worst_burst_latency >= 0) begin
       $display("FIGURE burst_latency_cycles %0d", worst_burst_latency);
-      if (worst_burst_latency > 20) fail($sformatf("burst latency %0d exceeds 20 cycles", worst_burst_latency));
+      if (worst_burst_latency > 16) fail($sformatf("burst latency %0d exceeds 16 cycles", worst_burst_latency));
     end
     $display("[%0t] test %s finished after %0d core cycles, %0d events", $realtime, test_name, core_edges, events_taken);
     if (sb.errors == 0) $display("BENCH PASS");
