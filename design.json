@@ -94,9 +94,9 @@
       "+test=equalization +apb_ns=4",
       "+test=cross_lane +apb_ns=4",
       "+test=timeouts +apb_ns=4",
-      "+test=history,record_pair,cut_short,rearm_flush +apb_ns=4",
+      "+test=history,record_pair,record_skew,cut_short,rearm_flush +apb_ns=4",
       "+test=backpressure +apb_ns=4",
-      "+test=skp +apb_ns=4"
+      "+test=skp,burst +apb_ns=4"
     ]
   },
   "spec": "doc/specification.rst",

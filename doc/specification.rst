@@ -321,9 +321,11 @@ multiplexer, so the table is read once a phase, not once a lane. Each set
 therefore gets all ``4 * RULE_ENGINES`` checks in one window.
 
 Up to two sets can end within one window, because a SKP set can be two
-words long. The queue absorbs the second. A set that arrives while the queue
-is full is dropped: it is counted in the direction's ``SET_DROPS`` counter
-and flagged in the next event that leaves the block.
+words long. The queue absorbs the second. A set is dropped when it would
+wait more than six cycles for its window, that is when it arrives while two
+sets wait, or in phase 1 while one set waits. A dropped set is counted in
+the direction's ``SET_DROPS`` counter and flagged in the next event that
+leaves the block.
 
 Shadow LTSSM and qualifying state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,15 +500,16 @@ the second set waits at most 5 cycles for its window, which gives 14. When
 the other direction's summary goes first, it gives 15. The bench prints the
 worst latency it measures as ``FIGURE event_latency_cycles``.
 
-The bound holds while a lane's sets come no faster than its rule lane takes
-them, that is four-word sets with at most one short SKP set between two of
-them. A burst of short sets, such as SKP sets back to back, or a block cut
-short by the next block start and followed by a short SKP, queues in the
-rule lane. Each further set of the burst waits four more cycles, and a set
-that finds the queue full is dropped and counted. A transmitter schedules
-SKP sets 370 to 375 blocks apart, so such bursts come mainly from malformed
-traffic. The bench measures them separately as ``FIGURE
-burst_latency_cycles``.
+The bound holds for every set that the rule lane takes, bursts of short
+sets included. A set that arrives while one set waits is taken at most
+six cycles later, which gives at most 15 cycles, or 16 when the other
+direction's summary goes first. A burst of short sets, such as SKP sets back
+to back, or blocks cut short by the next block start, would make a third
+set wait longer, so that set is dropped and counted instead. Four-word sets
+with at most one short SKP set between two of them never meet the drop
+rule. A transmitter schedules SKP sets 370 to 375 blocks apart, so bursts
+come mainly from malformed traffic. The bench measures them separately as
+``FIGURE burst_latency_cycles``.
 
 History bank
 ~~~~~~~~~~~~

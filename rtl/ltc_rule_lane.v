@@ -156,17 +156,23 @@ module ltc_rule_lane #(
     wire queue_full = (queue_count == 2'd2);
 
     assign queued = ~queue_empty;
-    assign dropped = set_valid & ~window_start & queue_full;
 
-    wire head_load = (window_start & queue_one & set_valid) | (window_start & queue_full) | (~window_start & queue_empty & set_valid);
-    wire tail_load = (window_start & queue_full & set_valid) | (~window_start & queue_one & set_valid);
+    // Drop a set that would wait more than six cycles for its window, so that
+    // every set taken meets the 16-cycle event bound. Only a burst of short
+    // sets arrives while two sets wait, or in phase 1 while one waits.
+    wire drop_arrival = queue_full | ((phase == 2'd1) & queue_one);
+    wire accept = set_valid & ~drop_arrival;
+    assign dropped = set_valid & drop_arrival;
+
+    wire head_load = (window_start & queue_one & accept) | (window_start & queue_full) | (~window_start & queue_empty & accept);
+    wire tail_load = ~window_start & queue_one & accept;
 
     always @(posedge clk) begin
         if (reset)
             queue_count <= 2'd0;
         else if (window_start)
-            queue_count <= queue_empty ? 2'd0 : (queue_count - 2'd1 + {1'b0, set_valid});
-        else if (set_valid & ~queue_full)
+            queue_count <= queue_empty ? 2'd0 : (queue_count - 2'd1 + {1'b0, accept});
+        else if (accept)
             queue_count <= queue_count + 2'd1;
     end
 

@@ -229,8 +229,10 @@ module anatase_ltc_tb;
         presented_at = now();
         if (evt_data[63:62] == 2'b10) begin
           ts = sb.full_ts(evt_data[23:0], presented_at);
-          if (latency_on && burst_on && ts > ready_low_at + 1 && int'(presented_at - ts) > worst_burst_latency)
+          if (latency_on && burst_on && ts > ready_low_at + 1 && int'(presented_at - ts) > worst_burst_latency) begin
             worst_burst_latency = int'(presented_at - ts);
+            if (worst_burst_latency > 16) $display("[%0t] burst summary %h presented at %0d, latency %0d", $realtime, evt_data, presented_at, worst_burst_latency);
+          end
           if (latency_on && !burst_on && ts > ready_low_at + 1 && int'(presented_at - ts) > worst_latency) begin
             worst_latency = int'(presented_at - ts);
             if (worst_latency > 16) $display("[%0t] summary %h presented at %0d, latency %0d", $realtime, evt_data, presented_at, worst_latency);
@@ -399,7 +401,8 @@ module anatase_ltc_tb;
   int detail_lane_hits[2];
 
 
-  task automatic check_events(string phase, bit expect_set_drops = 0, bit expect_detail_drops = 0);
+  task automatic check_events(string phase, bit expect_set_drops = 0, bit expect_detail_drops = 0,
+                              bit drops_carry_violations = 1);
     logic [31:0] value;
     int set_drops[2];
     int detail_drops;
@@ -413,7 +416,7 @@ module anatase_ltc_tb;
     detail_drops = int'(value[15:0]) - int'(detail_drops_seen);
     detail_drops_seen = value[15:0];
     sb.time_now = now();
-    sb.score_events(phase, expect_set_drops, expect_detail_drops, set_drops, detail_drops);
+    sb.score_events(phase, expect_set_drops, expect_detail_drops, set_drops, detail_drops, drops_carry_violations);
     check_ltssm();
     $display("[%0t] %s: events checked", $realtime, phase);
   endtask
@@ -522,6 +525,8 @@ module anatase_ltc_tb;
       "cut_short": test_cut_short();
       "run_exact": test_run_exact();
       "rearm_flush": test_rearm_flush();
+      "record_skew": test_record_skew();
+      "burst": test_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -152,7 +152,7 @@ class ltc_scoreboard;
     endfunction
 
     function void score_events(string phase, bit expect_set_drops, bit expect_detail_drops,
-                                         int set_drops[2], int detail_drops);
+                                         int set_drops[2], int detail_drops, bit drops_carry_violations = 1);
       int summaries[2] = '{0, 0};
       int details[2] = '{0, 0};
       bit flag_detail = 0;
@@ -252,7 +252,8 @@ class ltc_scoreboard;
         if (set_drops[d] == 0 && !summary_saturated[d] && summary_total[d] != expected)
           fail($sformatf("%s: summaries of direction %0d count %0d checks, expected %0d", phase, d, summary_total[d], expected));
         if (set_drops[d] != 0 && expect_set_drops) begin
-          if (expected - summary_total[d] != set_drops[d])
+          // Each dropped set carries one violation, unless the test drops sets that carry none
+          if (expected - summary_total[d] != (drops_carry_violations ? set_drops[d] : 0))
             fail($sformatf("%s: direction %0d checked %0d of the model's %0d violations, but SET_DROPS rose by %0d",
                            phase, d, summary_total[d], expected, set_drops[d]));
           if (detail_lane_hits[d] != summary_total[d])
@@ -278,7 +279,8 @@ class ltc_scoreboard;
         fail($sformatf("%s: %0d detail events dropped", phase, detail_drops));
       if ((detail_drops != 0) != flag_detail)
         fail($sformatf("%s: DETAIL_DROPS rose by %0d but the drop flag was %s", phase, detail_drops, flag_detail ? "seen" : "not seen"));
-      if ((set_drops[0] + set_drops[1] != 0) != flag_set)
+      // The drop flag rides on the next event, so it can only be seen where one followed
+      if ((set_drops[0] + set_drops[1] != 0) != flag_set && events.size() > 0)
         fail($sformatf("%s: SET_DROPS rose by %0d but the drop flag was %s", phase, set_drops[0] + set_drops[1], flag_set ? "seen" : "not seen"));
 
       events.delete();

@@ -167,7 +167,9 @@ task automatic test_cut_short();
       stim.push_ts(d, l, ts_set(2, 8'h0C, lane_number(1, l)));
     end
   wait_rx();
-  check_events("cut_short");
+  // A one-word block one cycle behind a set is a burst of short sets, which
+  // the rule lane may drop and count
+  check_events("cut_short", 1, 0, 0);
   disarm(0);
   disarm(1);
   check_banks();
@@ -242,4 +244,140 @@ task automatic test_rearm_flush();
   disarm(0);
   for (int b = 0; b < 4; b++) check_bank(b, 1);
   report_test("rearm_flush", errors_before);
+endtask
+
+// Runs ending in the same cycle or one to two cycles apart on the lanes of every pair, read while armed
+task automatic test_record_skew();
+  rule_t slot_rules[64];
+  int errors_before = sb.errors;
+  int reads = 0;
+  int read_bank[$];
+  int read_index[$];
+  logic [127:0] read_record[$];
+  $display("[%0t] record_skew: one-word blocks between single TS1 sets, lanes of a pair 0 to 2 words apart", $realtime);
+
+  // Every set violates slot 0, so that the sets dropped at the full rule lane queues are counted
+  foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
+  slot_rules[0] = rule(0, 8'hFF, 7, 8'd0, T_ALL, S_ANY);
+  load_rules(slot_rules);
+  arm(0);
+  arm(1);
+
+  // Each round gives every pair of both directions another skew and swaps the late lane
+  latency_on = 0;
+  for (int round = 0; round < 3; round++)
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < 8; l++) begin
+        int skew = (l / 2 + round + d) % 3;
+        bit late = l % 2 == (round + d) % 2;
+        stim.push_idle(d, l, late ? skew : 0);
+        for (int i = 0; i < 12; i++) begin
+          stim.push_block(d, l, {160'd0, 32'h0000_F71E}, 1, 2'b10);
+          stim.push_ts(d, l, ts_set(1, 8'(16 * round + i), lane_number(1, l)));
+        end
+        stim.push_ts(d, l, ts_set(2, 8'(16 * round), lane_number(1, l)));
+        stim.push_idle(d, l, late ? 0 : skew);
+      end
+
+  // Read the newest entry of each bank in turn while the runs end
+  while (stim.busy(0) || stim.busy(1)) begin
+    int b = reads % 8;
+    logic [31:0] pointer;
+    logic [127:0] record;
+    apb_read(A_HIST_POINTER + 16'(4 * b), pointer);
+    if (pointer[8] || pointer[7:0] != 0) begin
+      int entry = (int'(pointer[7:0]) + 255) % 256;
+      read_entry(b, entry, record);
+      read_bank.push_back(b);
+      read_index.push_back(entry);
+      read_record.push_back(record);
+    end
+    reads++;
+  end
+  $display("[%0t] record_skew: %0d history reads while the runs ended", $realtime, read_record.size());
+  wait_rx();
+  check_events("record_skew", 1, 0);
+  latency_on = 1;
+  disarm(0);
+  disarm(1);
+  check_banks();
+
+  // Entries read while armed still hold the same records
+  foreach (read_record[i]) begin
+    logic [127:0] record;
+    read_entry(read_bank[i], read_index[i], record);
+    if (record !== read_record[i])
+      fail($sformatf("record_skew: bank %0d entry %0d read %h while armed, %h after the disarm",
+                     read_bank[i], read_index[i], read_record[i], record));
+  end
+  load_table("none");
+  report_test("record_skew", errors_before);
+endtask
+
+// Bursts of three short sets on one A lane, at every window alignment, with a B set in the third set's window
+task automatic test_burst();
+  rule_t slot_rules[64];
+  int errors_before = sb.errors;
+  int saved_worst = worst_burst_latency;
+  int test_worst = -1;
+  real saved_rx[2] = rx_period;
+  string kinds[2] = '{"two-word SKP", "one-word cut-short block"};
+  foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
+  slot_rules[0] = rule(0, 8'hFF, 7, 8'd0, T_ALL, S_ANY);
+  load_rules(slot_rules);
+  arm(0);
+  arm(1);
+
+  // The second pass drives the receive clocks at the core period, so that the sets end exactly
+  // one or two core cycles apart with no crossing slip
+  for (int pass = 0; pass < 2; pass++) begin
+    if (pass == 1) begin
+      wait_rx();
+      rx_period = '{core_period, core_period};
+      core_cycles(40);
+    end
+    foreach (kinds[k]) begin
+      $display("[%0t] burst: three %ss on lane A3, B5 ending a TS1 in the third set's window, receive clock %0.3f ns",
+               $realtime, kinds[k], rx_period[0]);
+      worst_burst_latency = -1;
+      burst_on = 1;
+      for (int align = 0; align < 4; align++)
+        for (int offset = 5; offset <= 12; offset++)
+          for (int again = 0; again < 2; again++) begin
+
+            // Lane A3: the burst, started 0 to 3 words into the trial
+            stim.push_idle(0, 3, align);
+            if (k == 0) begin
+              repeat (3) stim.push_skp(0, 3, 8);
+            end else begin
+              repeat (3) stim.push_block(0, 3, {160'd0, 32'h0000_F71E}, 1, 2'b10);
+              stim.push_skp(0, 3, 24);
+            end
+            stim.push_idle(0, 3, 44 - align - (k == 0 ? 6 : 9));
+
+            // Lane B5: a TS1 whose last word goes offset words after the first word of the burst
+            stim.push_idle(1, 5, align + offset - 3);
+            stim.push_ts(1, 5, ts_set(1, 8'h01, 8'h05));
+            stim.push_idle(1, 5, 44 - align - offset - 1);
+          end
+      wait_rx();
+      burst_on = 0;
+      check_events($sformatf("burst %s", kinds[k]), 1, 0);
+      $display("[%0t] burst: worst latency %0d cycles for %ss at a receive clock of %0.3f ns",
+               $realtime, worst_burst_latency, kinds[k], rx_period[0]);
+      if (worst_burst_latency > 16)
+        fail($sformatf("burst: a set in a burst of three %ss waited %0d cycles for its summary, above 16",
+                       kinds[k], worst_burst_latency));
+      if (worst_burst_latency > test_worst) test_worst = worst_burst_latency;
+    end
+  end
+  rx_period = saved_rx;
+  core_cycles(40);
+  worst_burst_latency = saved_worst > test_worst ? saved_worst : test_worst;
+  $display("[%0t] burst: worst latency %0d cycles over all bursts", $realtime, test_worst);
+  disarm(0);
+  disarm(1);
+  check_banks();
+  load_table("none");
+  report_test("burst", errors_before);
 endtask
