@@ -131,9 +131,19 @@ gds: $(BUILD)/6_final.gds
 
 # Clock insertion, skew, gated share and SLVT share against the trunk plan
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+CHECK_THREADS  ?= 2
 check-clocks: $(CLOCK_DATABASE)
-	cd $(PROJECT_ROOT) && CHECK_DATABASE=$(CLOCK_DATABASE) PROJECT_ROOT=$(PROJECT_ROOT) \
-		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_clocks.tcl 2>&1 | tee $(BUILD)/check_clocks.log; exit $${PIPESTATUS[0]}
+	mkdir -p $(BUILD)/check_clocks
+	@echo "check-clocks: $(CLOCK_DATABASE) at the slow and fast corners, logs in $(BUILD)/check_clocks"
+	cd $(PROJECT_ROOT) && pids=""; for corner in slow fast; do \
+		CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_CORNER=$$corner CHECK_WORK=$(BUILD)/check_clocks \
+		CHECK_THREADS=$(CHECK_THREADS) PROJECT_ROOT=$(PROJECT_ROOT) \
+		$(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/check_clocks.tcl > $(BUILD)/check_clocks/$$corner.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e '^check' -e '^FAIL' -e '^Error' -e 'ERROR' $(BUILD)/check_clocks/slow.log $(BUILD)/check_clocks/fast.log | tee $(BUILD)/check_clocks.log; \
+	echo "check-clocks: exit $$status" | tee -a $(BUILD)/check_clocks.log; exit $$status
 
 # Timing of both modes at the slow corner
 flow-report: $(BUILD)/3_3_place.odb $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc

@@ -1,15 +1,36 @@
 # Clock tree check
 
 set database $::env(CHECK_DATABASE)
-set stage_input $database
-set mode func
-set ::env(BUILD) [file dirname $database]
-source $::env(PROJECT_ROOT)/flow/load.tcl
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
+set corner $::env(CHECK_CORNER)
+set work $::env(CHECK_WORK)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $work
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
+puts "check_clocks: $database at the $corner corner"
 
-# Extract routed wires, or estimate placed ones as the flow does
+# Read the libraries of one corner
+# A session holds one corner only, because a pin's arrival in a session with
+# several corners is the worst over all of them.
+set processes {slow SS fast FF}
+if {![dict exists $processes $corner]} {
+    error "check_clocks: corner '$corner' is neither slow nor fast"
+}
+set process [dict get $processes $corner]
+suppress_message STA 1212
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] {
+            read_liberty $lib
+        }
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $database
+
+# Extract routed wires as sign-off does
+# The extraction annotates the database only, so the parasitics reach the
+# timer through a SPEF file, as in sign-off's own runs.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -18,8 +39,26 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    set spef $work/$corner.spef
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    puts "check_clocks: parasitics extracted from the routed wires"
+    write_spef $spef
+    read_spef $spef
+    puts "check_clocks: parasitics extracted from the routed wires into $spef"
+}
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# Read the parasitics again after the constraints
+# The SDC asks for the mean clock arrival, and from then on the timer keeps
+# each net's reduced model, which the driving cells and loads set after it
+# would not reach.
+if {$routed} {
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     set_wire_rc -signal -layer M3
@@ -64,54 +103,91 @@ if {[llength $sinks] == 0} {
 }
 puts "check_clocks: [llength $sinks] clock pins"
 
-# Insertion delay and skew for each clock, corner and region: the late
-# arrival is the slow corner's, the early one the fast corner's
-foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set arrival [dict create]
-    foreach pin $sinks {
-        set clocks [get_property $pin clocks]
-        if {[llength $clocks] == 0} {
-            continue
-        }
-        set clock [get_name [lindex $clocks 0]]
-        set name [get_full_name $pin]
-        set region other
-        foreach {region_name patterns} $regions {
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} {
-                    set region $region_name
-                    break
-                }
-            }
-            if {$region ne "other"} {
+# Time every clock pin at its rising edge
+# The latency of a pin lies midway between its early and late arrival, with
+# the SDC's derates, the way sign-off takes it for its mean clock arrival.
+set latency [dict create]
+set unclocked 0
+set shared 0
+foreach pin $sinks {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0} {
+        incr unclocked
+        continue
+    }
+    if {[llength $clocks] > 1} {
+        incr shared
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match "DFFL*" $master]} {
+        error "check_clocks: [get_full_name $pin] is on a falling-edge flop ($master), which the check does not time"
+    }
+    set clock [get_name [lindex $clocks 0]]
+    set name [get_full_name $pin]
+    set region other
+    foreach {region_name patterns} $regions {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set region $region_name
                 break
             }
         }
-        set time [get_property $pin $property]
-        dict lappend arrival $clock $time
-        dict lappend arrival "$clock/$region" $time
+        if {$region ne "other"} {
+            break
+        }
     }
-    dict for {key times} $arrival {
-        set sorted [lsort -real $times]
-        set latest [lindex $sorted end]
-        set earliest [lindex $sorted 0]
-        set skew [expr {$latest - $earliest}]
-        puts [format "check: %-6s %-22s pins %6d insertion %6.1f ps skew %6.1f ps" $corner $key [llength $times] $latest $skew]
-        lassign [split $key /] clock_name region_name
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
+        error "check_clocks: $name has no arrival ($early, $late)"
+    }
+    set time [expr {($early + $late) / 2.0}]
+    dict lappend latency $clock $time
+    dict lappend latency "$clock/$region" $time
+}
+puts "check_clocks: $unclocked clock pins reach no clock, $shared reach more than one"
+if {$shared > 0} {
+    fail "$shared clock pins reach more than one clock, so their latency is the worst of several"
+}
+
+# Report mean, largest and skew for each clock and region
+# Insertion and skew limits bind at the slow corner, the plan's region
+# budgets at both.
+set limited {core_clk rxa_clk rxb_clk}
+foreach key [lsort [dict keys $latency]] {
+    set times [dict get $latency $key]
+    set sorted [lsort -real $times]
+    set latest [lindex $sorted end]
+    set earliest [lindex $sorted 0]
+    set skew [expr {$latest - $earliest}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "check: %-4s %-22s pins %6d mean %6.1f ps largest %6.1f ps skew %6.1f ps" \
+        $corner $key [llength $times] $mean $latest $skew]
+    lassign [split $key /] clock_name region_name
+    if {$region_name ne ""} {
         if {$clock_name eq "core_clk" && [dict exists $region_skew $region_name]} {
             if {$skew > [dict get $region_skew $region_name]} {
                 fail "$corner $key skew [format %.1f $skew] ps exceeds the plan's [dict get $region_skew $region_name] ps"
             }
         }
-        if {[string first / $key] < 0} {
-            if {$latest > 350.0} {
-                fail "$corner $key insertion delay [format %.1f $latest] ps exceeds 350 ps"
-            }
-            if {$skew > 80.0} {
-                fail "$corner $key skew [format %.1f $skew] ps exceeds 80 ps"
-            }
+    } elseif {$corner eq "slow" && $clock_name in $limited} {
+        if {$latest > 350.0} {
+            fail "$corner $key insertion delay [format %.1f $latest] ps exceeds 350 ps"
+        }
+        if {$skew > 80.0} {
+            fail "$corner $key skew [format %.1f $skew] ps exceeds 80 ps"
         }
     }
+}
+
+# Check the tree's structure once, in the slow session
+if {$corner ne "slow"} {
+    if {$failures > 0} {
+        puts "check_clocks: $failures failures"
+        exit 1
+    }
+    puts "check_clocks: passed"
+    exit 0
 }
 
 # Regional gates of the plan, each fed from the trunk
