@@ -658,8 +658,11 @@ There are 17 scan chains, each on one clock: 12 on ``core_clk``, 2 on
 ``rxa_clk``, 2 on ``rxb_clk`` and 1 on ``apb_clk``. Chain *i* runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 11 are ``core_clk``, 12 and
 13 ``rxa_clk``, 14 and 15 ``rxb_clk``, and 16 ``apb_clk``. Flops are
-replaced by scan flops after the floorplan and stitched by location after
-global placement. No chain ends on a synchronizer's first stage, and the
+replaced by scan flops after the floorplan and stitched after global
+placement by clock region and then by location, so that no chain crosses
+between regions of the clock plan. Each lane group has one ``core_clk``
+chain, the rule region six, the history banks one, and the event region
+with the registers one. No chain ends on a synchronizer's first stage, and the
 reset synchronizers' flops, which have an asynchronous clear, are not on a
 chain.
 

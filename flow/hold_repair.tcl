@@ -1,6 +1,7 @@
 # Hold repair
 
 set stage_input $::env(BUILD)/4_1_cts.odb
+set corners {slow typical fast}
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
@@ -50,12 +51,25 @@ report_worst_slack -min -digits 1
 # With BUFx2 alone the repair inserted 37,894 buffers (run 08), a fifth of
 # the block's instances and the main load on detailed routing.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+# Repair the functional mode, then the shift mode on top. With scan_en at 1
+# only the scan inputs of the flops change from one mode to the other, so
+# the shift pass adds delay on chain links only.
 set cells_before [llength [get_cells *]]
-if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40} message]} {
-    puts "hold_repair: $message"
+foreach hold_mode {func shift} {
+    read_sdc $::env(PROJECT_ROOT)/constraints/$hold_mode.sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_worst_slack -min -digits 1
+    set mode_before [llength [get_cells *]]
+    if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40} message]} {
+        error "hold_repair: $hold_mode: $message"
+    }
+    puts "hold_repair: $hold_mode mode, [expr {[llength [get_cells *]] - $mode_before}] cells inserted"
 }
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
 puts "hold_repair: [expr {[llength [get_cells *]] - $cells_before}] cells inserted"
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,9 +4,14 @@ set_thread_count 6
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 
-# Libraries at the slow and fast corners; the SRAM views are typical only and serve both
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Libraries at the slow and fast corners, or at those a stage names; the SRAM
+# views are typical only and serve every corner
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE SEQ} {
             foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] {

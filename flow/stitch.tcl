@@ -75,9 +75,35 @@ proc stripe_order {flops} {
     return [lmap entry [concat $west $east] {lindex $entry 0}]
 }
 
-set stitched 0
+# Split the core_clk flops by clock region, so that a chain never crosses
+# between regions of the trunk plan, each region taking its share of the
+# twelve chains
+set regions {u_group_a0/* 1 u_group_a1/* 1 u_group_b0/* 1 u_group_b1/* 1 u_rules/* 6 u_bank_* 1 * 1}
+set groups {}
+foreach inst [dict get $domains core_clk] {
+    foreach {pattern count} $regions {
+        if {[string match $pattern [$inst getName]]} {
+            dict lappend groups $pattern $inst
+            break
+        }
+    }
+}
+set parts {}
+set index 0
+foreach {pattern count} $regions {
+    set chains [lrange [dict get $plan core_clk] $index [expr {$index + $count - 1}]]
+    incr index $count
+    lappend parts core_clk $chains [dict get $groups $pattern]
+}
 dict for {port chains} $plan {
-    set located [lmap inst [dict get $domains $port] {list $inst [lindex [$inst getLocation] 0]}]
+    if {$port ne "core_clk"} {
+        lappend parts $port $chains [dict get $domains $port]
+    }
+}
+
+set stitched 0
+foreach {port chains members} $parts {
+    set located [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]
     set flops [lmap entry [lsort -integer -index 1 $located] {lindex $entry 0}]
     set count [llength $chains]
     set total [llength $flops]

@@ -190,7 +190,7 @@ if {$corner ne "slow"} {
     exit 0
 }
 
-# Regional gates of the plan, each fed from the trunk
+# Regional gates of the plan, each a gate or a clone set fed from the H-tree
 set block [ord::get_db_block]
 set plan_gates {
     lane_group_a0 u_group_a0/u_clock_gate/u_cell
@@ -208,8 +208,7 @@ set plan_gates {
     bank_b3 u_bank_b3/u_clock_gate/u_cell
 }
 
-# Return the instance that drives an instance's input pin, through delay and
-# leaf tree buffers.
+# Return the instance that drives an instance's input pin, through leaf tree buffers.
 proc trunk_driver {inst pin_name} {
     set net [[$inst findITerm $pin_name] getNet]
     for {set level 0} {$level < 40} {incr level} {
@@ -225,7 +224,7 @@ proc trunk_driver {inst pin_name} {
         if {$driver eq ""} {
             return ""
         }
-        if {![string match clk_delay_* [$driver getName]] && ![string match clkbuf_* [$driver getName]]} {
+        if {![string match clkbuf_* [$driver getName]]} {
             return [$driver getName]
         }
         set net [[$driver findITerm A] getNet]
@@ -233,20 +232,47 @@ proc trunk_driver {inst pin_name} {
     return ""
 }
 
-set gate_names {}
+# Return the plan gate that an instance name belongs to, or an empty string.
+proc plan_gate_of {name} {
+    global gate_names
+    regsub {_clone_[0-9]+$} $name {} base
+    if {[lsearch -exact $gate_names $base] >= 0} {
+        return $base
+    }
+    return ""
+}
+
+set gate_names [dict values $plan_gates]
+set clone_sets {}
+foreach inst [$block getInsts] {
+    set base [plan_gate_of [$inst getName]]
+    if {$base ne ""} {
+        dict lappend clone_sets $base $inst
+    }
+}
 dict for {region gate_name} $plan_gates {
-    set gate [$block findInst $gate_name]
-    if {$gate eq "NULL"} {
+    if {![dict exists $clone_sets $gate_name]} {
         fail "plan region $region has no gate $gate_name"
         continue
     }
-    lappend gate_names $gate_name
-    set driver [trunk_driver $gate CLK]
-    if {![string match clk_trunk_* $driver]} {
-        fail "gate $gate_name is fed from '$driver', not from the trunk"
-    } else {
-        puts "check: $region gate $gate_name fed from $driver"
+    set members [dict get $clone_sets $gate_name]
+    set enables {}
+    set strays 0
+    foreach gate $members {
+        set enable [[$gate findITerm ENA] getNet]
+        lappend enables [expr {$enable eq "NULL" ? "" : [$enable getName]}]
+        set driver [trunk_driver $gate CLK]
+        if {![regexp {^clk_(trunk|tree)_} $driver]} {
+            incr strays
+            if {$strays <= 3} {
+                fail "gate [$gate getName] is fed from '$driver', not from the trunk or H-tree"
+            }
+        }
     }
+    if {[llength [lsort -unique $enables]] != 1} {
+        fail "$region gate $gate_name has clones on [llength [lsort -unique $enables]] enable nets, not one"
+    }
+    puts "check: $region gate $gate_name as [llength $members] gates on one enable, [expr {[llength $members] - $strays}] fed from the trunk or H-tree"
 }
 
 # No flop of a gated region sits behind another region's gate. The
@@ -279,8 +305,8 @@ foreach pin $sinks {
             break
         }
         set cell [get_cells -of_objects $driver]
-        if {[lsearch -exact $gate_names [get_full_name $cell]] >= 0} {
-            set found [get_full_name $cell]
+        set found [plan_gate_of [get_full_name $cell]]
+        if {$found ne ""} {
             break
         }
         set input [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] 0]
@@ -301,6 +327,47 @@ foreach pin $sinks {
 puts "check: $ungated core_clk flops of the gated regions run on the ungated clock (enable registers)"
 if {$misplaced > 0} {
     fail "$misplaced flops are clocked behind another region's gate"
+}
+
+# Every core_clk sink sits below two levels of the plan: a local gate (or the
+# buffer standing in for it), and above that a regional gate (or its stand-in)
+set direct 0
+set two_levels 0
+foreach pin $sinks {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "core_clk"} {
+        continue
+    }
+    set levels 0
+    set net [get_nets -of_objects $pin]
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match ICG* [get_property $cell ref_name]] && ![string match clk_level_* [get_full_name $cell]]} {
+            break
+        }
+        incr levels
+        set input [lindex [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] 0]
+        if {$input eq ""} {
+            set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        }
+        set net [get_nets -of_objects $input]
+    }
+    if {$levels == 2} {
+        incr two_levels
+    } else {
+        incr direct
+        if {$direct <= 3} {
+            puts "check: [get_full_name $pin] has [expr {$levels}] of the two gate levels above it"
+        }
+    }
+}
+puts "check: $two_levels core_clk sinks below a local and a regional level, $direct without"
+if {$direct > 0} {
+    fail "$direct core_clk sinks lack a local or a regional level of the plan"
 }
 
 # Share of core_clk flops behind a clock gate

@@ -25,7 +25,8 @@ if [ "$expect_failure" -eq 0 ]; then
     exit $?
 fi
 
-# Break a copy: mirror one history SRAM to R180 and move a direction A pin to the south edge
+# Break a copy: mirror one history SRAM to R180, move a direction A pin to the south edge
+# and swap the scan inputs of a lane group flop and a rule region flop
 work="$(dirname "$database")/check"
 mkdir -p "$work"
 broken="$work/broken.odb"
@@ -51,6 +52,23 @@ set bpin [odb::dbBPin_create \$bterm]
 set x [expr {[[\$block getDieArea] xMax] / 2 + 3000}]
 odb::dbBox_create \$bpin \$layer \$x 0 [expr {\$x + \$width}] \$height
 \$bpin setPlacementStatus PLACED
+set group_flop ""
+set rules_flop ""
+foreach inst [\$block getInsts] {
+    if {![string match SDFH* [[\$inst getMaster] getName]]} {
+        continue
+    }
+    if {\$group_flop eq "" && [string match u_group_a0/* [\$inst getName]]} {
+        set group_flop \$inst
+    }
+    if {\$rules_flop eq "" && [string match u_rules/* [\$inst getName]]} {
+        set rules_flop \$inst
+    }
+}
+set group_input [[\$group_flop findITerm SI] getNet]
+set rules_input [[\$rules_flop findITerm SI] getNet]
+[\$group_flop findITerm SI] connect \$rules_input
+[\$rules_flop findITerm SI] connect \$group_input
 write_db $broken
 TCL
 )
@@ -65,7 +83,7 @@ if [ "$status" -eq 0 ]; then
     echo "check_floorplan: the broken copy passed"
     exit 1
 fi
-for expected in "u_bank_a1/.* is R180, planned R0" "pin rxa_data\[0\] is on the south side"; do
+for expected in "u_bank_a1/.* is R180, planned R0" "pin rxa_data\[0\] is on the south side" "chain [0-9]+ crosses the clock regions"; do
     if ! grep -qE "^FAIL .*$expected" "$log"; then
         echo "check_floorplan: the broken copy did not fail with: $expected"
         exit 1

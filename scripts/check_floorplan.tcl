@@ -235,6 +235,17 @@ proc driver_of {net} {
 # Check the scan chains, from each scan output back to its scan input
 set chain_clocks [concat [lrepeat 12 core_clk] rxa_clk rxa_clk rxb_clk rxb_clk apb_clk]
 set on_chain {}
+set chain_regions {}
+
+# Return the clock region of the trunk plan that a core_clk flop belongs to.
+proc chain_region {name} {
+    foreach pattern {u_group_a0/* u_group_a1/* u_group_b0/* u_group_b1/* u_rules/* u_bank_*} {
+        if {[string match $pattern $name]} {
+            return $pattern
+        }
+    }
+    return events
+}
 for {set chain 0} {$chain < 17} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set output [$block findBTerm "scan_out\[$chain\]"]
@@ -255,6 +266,9 @@ for {set chain 0} {$chain < 17} {incr chain} {
             break
         }
         dict set on_chain [$source getName] $chain
+        if {$chain < 12} {
+            dict set chain_regions $chain [chain_region [$source getName]] 1
+        }
         if {$last eq ""} {
             set last [$source getName]
         }
@@ -272,6 +286,11 @@ for {set chain 0} {$chain < 17} {incr chain} {
         fail "chain $chain ends on the synchronizer stage $last"
     }
     puts "check: chain $chain on $clock holds $length flops"
+}
+dict for {chain regions} $chain_regions {
+    if {[dict size $regions] > 1} {
+        fail "chain $chain crosses the clock regions [join [dict keys $regions] {, }]"
+    }
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
