@@ -53,9 +53,10 @@ CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_bala
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(DRT_END_ITER))
+ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route final gds check-clocks flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco final gds check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -115,8 +116,14 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(DRT_INPUTS)
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 
+# Timing and electrical repair on the routed wires, and the route of the changed nets
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_INPUTS)
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; exit $${PIPESTATUS[0]}
+
+eco: $(BUILD)/5_3_eco.odb
+
 # Fill, final views and GDS
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb $(FINISH_INPUTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(FINISH_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; exit $${PIPESTATUS[0]}
 
 # The platform's stream script finds the LEFs relative to the DEF, so the DEF
