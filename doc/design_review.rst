@@ -3,7 +3,9 @@ Anatase-LTC design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits and errors, mode changes, and the budgets. A
-second review of the plan added cases S1 to S6. Every finding below held for
+second review of the plan added cases S1 to S6. Cases C1 to C10 come from
+reading the first routed layouts and their sign-off runs (runs 09 to 12),
+and cases V1 onwards from a review of the revised clock plan. Every finding below held for
 the plan as first written. The table gives the failing case, its severity,
 the fix taken into the specification or the reason for none, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument.
@@ -198,3 +200,168 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - A read of word 0 copies the whole record into a holding register,
        and words 1 to 3 come from it.
      - ``history``: readout colliding with record writes while armed
+   * - C1
+     - The own clock check read 442.2 ps as the largest core_clk insertion
+       where sign-off read a mean arrival of 546.4 ps. Its extraction never
+       reached the timer, it loaded two corners in one session, and it read
+       the constraints before the parasitics.
+     - serious
+     - One corner per session, the extraction written to SPEF and read back,
+       the SDC read after it, and sign-off's measure (midway between early
+       and late arrival) at every flop and SRAM clock pin.
+     - ``make check-clocks`` on the layout of run 11: mean 544.3 ps against
+       sign-off's 544.32 ps; fails on a copy with six buffers ahead of a
+       regional gate
+   * - C2
+     - Before balancing, the sinks of the first tree arrived between 420
+       and 641 ps. Every region hung on one gate at its centroid, with three
+       tree levels below it and up to four more below each local gate, and
+       balancing padded every early sink with ``BUFx2`` chains.
+     - serious
+     - Local gates split into clones as the last level above their flops,
+       regional gates built as clone sets on their one enable, a buffer in
+       place of each missing level, and an SLVT trunk to the centre with a
+       four-way H-tree (trunk plan).
+     - run 13: latest sink 419 ps (late arrival, placement estimate) against
+       640, no balancing buffers; the 350 ps limit is still missed
+   * - C3
+     - 27,351 hold cells, most of them on shift paths between regions of
+       different latency, and SRAM inputs that miss hold at the fast corner.
+     - serious
+     - Hold repaired in one stage at the slow, typical and fast corners, in
+       the functional mode and then the shift mode. Chains are stitched
+       within one clock region.
+     - run 13 (hold cells counted after the stage); floorplan check fails a
+       chain that crosses regions
+   * - C4
+     - Local gate enables in the event and rule regions missed setup by
+       65 ps, because the gate saw the clock three or four tree levels ahead
+       of the flops that launch the enable.
+     - serious
+     - The local gate clones are the last level above their flops, so the
+       gate sees the clock one gate delay ahead of them.
+     - run 13: setup met after the tree and its repair (+0.1 ps, TNS 0)
+   * - C5
+     - In shift mode the reset pins, taken straight to the logic, missed
+       setup into the receive domains' synchronizers by 624.5 ps and removal
+       by 104.1 ps against a 200 ps budget set for the placement estimate.
+     - serious
+     - The test procedure holds every reset pin high during shift, so the
+       shift constraints set them constant. The D pins of scan flops stay
+       timed.
+     - next full sign-off run (shift slack)
+   * - C6
+     - 11 input ports reached logic with no buffer, and 79 to 123 pins
+       exceeded the 320 ps slew limit after routing.
+     - moderate
+     - ``buffer_ports`` on every input at placement; slew and capacitance
+       repaired with a 20% margin at placement, after the tree and at global
+       route, and on extracted wires in the ECO stage.
+     - run 13 (649 input buffers); ECO trial on run 11 (112 slew misses to
+       none before routing)
+   * - C7
+     - Detailed routing took 2 h 57 min and 46 GB of the machine's 47 GB,
+       so a whole sign-off build took about 6 hours.
+     - moderate
+     - Open. The balancing and hold cells that crowded the first layout are
+       gone from the new tree; the route has not been repeated.
+     - not yet run
+   * - C8
+     - No post-route repair existed, so every late violation needed a new
+       route.
+     - moderate
+     - ECO stage (``make eco``) on the routed database: repair on extracted
+       wires, then incremental global and detailed route; it keeps the
+       database when nothing changed.
+     - ECO trial on run 11: repair done, route stopped in its first pass
+       (see the run record)
+   * - C9
+     - Five functional cases had no test: a short core reset across an APB
+       transfer, a former's two record registers full, a cut-short block
+       ending a run, a run of exactly 65,535 sets, re-arming during a flush.
+       A burst of short sets was outside the 16-cycle bound.
+     - serious
+     - Directed tests for each. The short reset hung a transfer: the core now
+       holds a reset notice until the APB request falls. Bursts reached 18
+       cycles: a set that would wait more than six cycles for its window is
+       dropped and counted.
+     - ``reset_short``, ``record_pair``, ``record_skew``, ``cut_short``,
+       ``run_exact``, ``rearm_flush``, ``burst`` (burst latency 16)
+   * - C10
+     - Mutants of the clock gates' wake terms survive.
+     - minor
+     - Sign-off's bench may not look inside the design, and the gates'
+       activity is not visible at the ports, so no bench check can catch
+       them. They stay listed as survivors.
+     - ``signoff --only mutants``: 27 of 30 caught, 19 of 20 control
+   * - V1
+     - The revised plan budgeted 110 ps each for the trunk and the H-tree,
+       but each buffer stage takes 30 to 40 ps at the slow corner, and the
+       first H-tree level of 122 um needs two hops. The built tree lands near
+       420 ps.
+     - serious
+     - The trunk plan gives the measured stage delays beside the budget,
+       and the 350 ps cap stays open with its cause. Fewer stages (longer
+       hops on M7 under a wide rule) and pulling the far lane group logic
+       inward are the next levers.
+     - ``make check-clocks`` on a routed database (open)
+   * - V2
+     - Skew is not matched by construction: leaf buffers drive 1 to 23
+       sinks, and the stand-ins are faster than the gates they replace.
+     - serious
+     - Open. Leaf loads and stand-in sizes are the next changes to the
+       clock stage.
+     - ``make check-clocks``, region and core skew at both corners
+   * - V3
+     - A bank's single gate stays where placement left it, 30 to 80 um from
+       its flops and up to 53 um from its SRAM clock pin, so the SRAM clock
+       pins arrive last with 83 to 117 ps of slew at the typical corner.
+     - serious
+     - The SRAM pin's stand-in now sits at the pin rather than at the macro's
+       centre. Cloning each bank gate at its SRAM pin and at its flops is
+       open.
+     - sign-off clock slew on the 16 SRAM clock pins
+   * - V4
+     - The check counted a clone set as one gate only while every clone
+       sat on one enable net, but repair splits that net into buffered
+       branches (71 clones on 9 nets in lane group A0).
+     - serious
+     - The check traces each clone's enable through buffers to its source
+       cell and requires one source for the set.
+     - ``make check-clocks`` on the clock-stage database
+   * - V5
+     - The worst regional enable starts at the core reset's retiming flop
+       and passes the gate override logic and two long buffers; its gate
+       sees the clock only about 27 ps ahead of the launching register.
+     - moderate
+     - The override is part of the specified enable (an OR with one
+       register). The enable slack is measured at each stage; routed figures
+       are open.
+     - setup at the clone enables in the next routed run
+   * - V6
+     - The specification's clock section still described the hub and its
+       190, 35 and 100 ps budget, and the wide trunk rule of the plan was
+       dropped without a trial.
+     - moderate
+     - The specification's clock section is rewritten for the built
+       structure. The wide rule on the trunk and H-tree is open.
+     - this table; a layer report of the routed trunk (open)
+   * - V7
+     - No latency budget per region and no as-built table.
+     - moderate
+     - The trunk plan carries an as-built table per region from run 13.
+     - trunk plan, as built
+   * - V8
+     - The check's wrong-gate walk skipped the banks, and a region that
+       matched no pin passed silently.
+     - minor
+     - The walk covers the bank gates, and an empty region fails. The
+       registers expected on the ungated clock are not yet listed.
+     - ``make check-clocks``
+   * - V9
+     - The specification said no chain crosses a clock region, but the
+       eight banks share one chain and the event region, registers and
+       top-level flops another.
+     - minor
+     - The specification now says which chains are shared.
+     - floorplan check (chains of the lane groups and rule region)

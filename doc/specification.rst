@@ -659,20 +659,27 @@ There are 17 scan chains, each on one clock: 12 on ``core_clk``, 2 on
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 11 are ``core_clk``, 12 and
 13 ``rxa_clk``, 14 and 15 ``rxb_clk``, and 16 ``apb_clk``. Flops are
 replaced by scan flops after the floorplan and stitched after global
-placement by clock region and then by location, so that no chain crosses
-between regions of the clock plan. Each lane group has one ``core_clk``
-chain, the rule region six, the history banks one, and the event region
-with the registers one. No chain ends on a synchronizer's first stage, and the
+placement by clock region and then by location. Each lane group has one
+``core_clk`` chain and the rule region six, so none of those chains leaves
+its region. The eight history banks, each too small for a chain of its
+own, share one chain, and the event region, the registers and the
+top-level flops share the last. No chain ends on a synchronizer's first stage, and the
 reset synchronizers' flops, which have an asynchronous clear, are not on a
 chain.
 
 Clock plan
 ----------
 
-``core_clk`` enters at the southwest corner. A trunk of large clock buffers
-on M6 and M7 runs from the corner to a hub in the middle of the rule
-region, and spurs run from the hub to the regional gates. Leaf trees are
-built below the gates.
+``core_clk`` enters at the southwest corner. A trunk of SLVT clock buffers
+runs from the corner to the centre of the core, and an H-tree of three
+four-way levels carries the clock from there to 64 leaf cells. Each leaf
+buffer drives the regional gates of its cell. Every regional gate of a lane
+group or the rule region is built as a clone set, clones of the one gate
+that share its enable, each at its own cluster of sinks, and every local
+gate from synthesis is split into clones of at most ten flops, so that a
+local gate is the last cell above its flops. Where a sink lacks one of the
+two gate levels, a buffer stands in its place. The trunk plan gives the
+structure, the budgets and the figures as built.
 
 .. list-table::
    :header-rows: 1
@@ -694,16 +701,12 @@ built below the gates.
      - local gates from synthesis
      - many
 
-The latency budget at the slow corner is 190 ps from the pin to a regional
-gate's clock input, 35 ps through the gate and 100 ps for the leaf tree,
-which leaves 25 ps of the 350 ps cap. The event region has its own spur.
-Nearer regions are padded on the trunk so that all regions land within the
-80 ps skew target.
-
-Each regional enable comes straight from one register on the ungated
-``core_clk``, ORed only with the reset's gate override. The gate sees the
-clock about 135 ps before the registers that launch the enable, so the
-enable has about 720 ps at the slow corner after uncertainty and 5% OCV.
+Each regional enable comes straight from one register, ORed only with the
+reset's gate override, and fans out to every clone of its set. The enable
+register sits at the same depth of the tree as the flops, so a clone sees
+the clock about two gate delays (80 ps) before the register that launches
+its enable, and the enable has about 700 ps at the slow corner after
+uncertainty and 5% OCV, less the buffering of a net with up to 286 clones.
 The wide OR of a region's conditions ends at the enable register's input,
 which is formed a cycle ahead of the cycle that needs the clock:
 

@@ -3,133 +3,227 @@ Anatase-LTC clock trunk plan
 
 ``core_clk`` enters at the southwest corner of the core and must reach
 every flop and SRAM clock pin within 350 ps at the slow corner, with at most
-80 ps between any two. Most of the 30,000 flops sit in the north band
+80 ps between any two. Most of the 25,000 core flops sit in the north band
 (direction A lane groups), the east column (direction B lane groups) and the
-rule region in the middle, far from the entry. This plan fixes the route of
-the trunk, the regions it serves, the regional gate of each region and the
-latency budget of each, before the clock tree is built. The clock check
-script (``make check-clocks``) measures insertion delay and skew for every
-clock and for each region of this plan, at the slow and fast corners.
+rule region in the middle, up to about 480 um of wire from the entry. This
+plan fixes the regions, their gates, the structure of the tree and the
+latency budget of each stage. The clock check (``make check-clocks``)
+measures insertion delay and skew for every clock and every region of this
+plan, at the slow and fast corners, and checks that the built tree has the
+plan's gates.
 
 Regions and gates
 -----------------
 
-Each region has one regional clock gate (a kit ICG behind
-``ltc_clock_gate``) except the event region, whose gates are the local ones
-that synthesis infers. Positions are those of the placed database of run 04
-(core 291.44 x 194.40 um).
+Every region keeps one regional gate, a kit ICG behind ``ltc_clock_gate``
+whose enable comes from one register. The gate of a lane group and of the
+rule region is built as a clone set: clones of the one gate that share its
+clock, its enable register and its test enable, each placed at its own
+cluster of sinks. A clone set counts as that one regional gate. The bank
+gates stay single, because each drives ten flops and one SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Gate instance
-     - Gate at (um)
-     - Sinks behind the gate
+     - Regional gate (clone set)
+     - Sinks
    * - lane group A0 (A lanes 0 to 3)
-     - ``u_group_a0/u_clock_gate/u_cell``
-     - 32, 134
-     - flops and local gates of the group
+     - ``u_group_a0/u_clock_gate/u_cell`` and its ``_clone_N``
+     - 2,995 flops
    * - lane group A1 (A lanes 4 to 7)
-     - ``u_group_a1/u_clock_gate/u_cell``
-     - 89, 175
-     - as A0
+     - ``u_group_a1/u_clock_gate/u_cell`` and its clones
+     - 2,999 flops
    * - lane group B0 (B lanes 0 to 3)
-     - ``u_group_b0/u_clock_gate/u_cell``
-     - 247, 158
-     - as A0
+     - ``u_group_b0/u_clock_gate/u_cell`` and its clones
+     - 2,995 flops
    * - lane group B1 (B lanes 4 to 7)
-     - ``u_group_b1/u_clock_gate/u_cell``
-     - 277, 88
-     - as A0
+     - ``u_group_b1/u_clock_gate/u_cell`` and its clones
+     - 2,999 flops
    * - rule and LTSSM region
-     - ``u_rules/u_gate/u_cell``
-     - 146, 88
-     - about 10,000 flops through their local gates
+     - ``u_rules/u_gate/u_cell`` and its clones
+     - 10,420 flops
    * - history banks HA0 to HB3
-     - ``u_bank_*/u_clock_gate/u_cell``
-     - along y = 85 to 89, x = 32 to 230
+     - ``u_bank_*/u_clock_gate/u_cell``, one each
      - ten flops and one SRAM clock pin each
-   * - event region
-     - local gates in ``u_events`` and ``u_registers``
-     - around 150, 60
-     - queue SRAM clock pins (eight) and the register block
+   * - event region and registers
+     - none (local gates from synthesis only)
+     - 2,600 flops and the eight queue SRAM clock pins
+
+The local gates that synthesis infers (456 of them) sit below the regional
+gates. Each is likewise split into clones of at most ten flops placed at
+their flops, so that a local gate is always the last cell above its flops.
 
 The receive clocks serve only the FIFO write sides in their own bands, and
-``apb_clk`` only the APB interface beside its pins; they get ordinary trees
+``apb_clk`` only the APB interface beside its pins. They get ordinary trees
 from their pins.
 
-Trunk route
------------
+The tree before this plan
+-------------------------
 
-The trunk runs on M6 and M7 with a double-width, double-spacing rule, from
-the ``core_clk`` pin at the southwest corner north along the west edge to
-y = 120 um, then east to a hub at about (146, 120), the middle of the rule
-region. Spurs leave the hub for the four lane group gates, the rule region
-gate, the bank gates (one spur along the top of the SRAM row) and the event
-region. Nearer regions (the banks and the rule region) get padding on their
-spurs, so that every region's gate input lands in the same window.
+The first tree (runs 09 to 11) ran a trunk of ``BUFx16f`` cells up the west
+edge and east to a hub at (146, 120), spurs from the hub to one regional
+gate at the centroid of each region, and the stock tree builder below each
+gate and each local gate. The table breaks down the latest sink of each
+region on the routed layout of run 11, at the slow corner on extracted
+wires with the constraints' derates. The arrivals are the ones before the
+balancing buffers that the first tree added below the leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (latest sink)
+     - Pin to hub
+     - Hub to gate
+     - Gate
+     - Levels below gate
+     - Local gate
+     - Levels below local gate
+     - Arrival (ps)
+   * - lane group B0 (lane 3 decoder ``set_time``)
+     - 193
+     - 29
+     - 42
+     - 3 levels, 164
+     - 27
+     - 4 levels, 166
+     - 621
+   * - lane group B1 (lane 0 decoder)
+     - 193
+     - 107 (2 spur buffers)
+     - 28
+     - 3 levels, 112
+     - 24
+     - 3 levels, 123
+     - 588
+   * - lane group A1 (lane 1 decoder)
+     - 193
+     - 32
+     - 44
+     - 3 levels, 156
+     - 27
+     - 3 levels, 133
+     - 585
+   * - lane group A0 (lane 2 decoder)
+     - 193
+     - 77 (1 spur buffer)
+     - 33
+     - 3 levels, 130
+     - 26
+     - 3 levels, 119
+     - 580
+   * - rule region (lane 10 ``taken_time``)
+     - 193
+     - 10
+     - 35
+     - 3 levels, 147
+     - 25
+     - 4 levels, 154
+     - 564
+   * - registers (``holding``)
+     - 193
+     - 186 (spur buffer, 3 levels)
+     - none
+     - none
+     - 25
+     - 2 levels, 76
+     - 479
+   * - event region (``g_holder`` data)
+     - 193
+     - 188 (spur buffer, 3 levels)
+     - none
+     - none
+     - 25
+     - 2 levels, 66
+     - 472
+   * - history banks (HB3 pointer)
+     - 193
+     - 134 (spur buffer, 2 levels)
+     - 51
+     - 3 levels, 83
+     - none
+     - none
+     - 461
+
+The pin to hub segment alone (four ``BUFx16f`` and a ``BUFx24`` hub with
+seven spurs and a 114 ps slew) took 193 ps of the 350. Each region then
+paid two fanout trees in series, one below its gate and one below each
+local gate, of three or four levels each, because the local gates stood
+near the middle of their region rather than at their flops. The banks,
+nearest the entry, were reached by running north to the hub and back.
+Balancing then delayed every early sink to the latest estimate (640 ps at
+placement) with 8,372 ``BUFx2`` cells.
+
+Choices
+-------
+
+* The local gates become the last level above their flops. A synthesized
+  gate drives up to 158 flops spread over its region. Split into clones of
+  at most ten flops within 16 um, each clone drives its flops with no tree
+  below it, which removes three or four levels from every gated path. Its
+  enable is then timed against a clock that arrives one gate delay ahead of
+  the flops, which also answers the setup misses on local gate enables.
+* Each regional gate becomes a clone set at clusters of at most eight
+  sinks within 24 um, local clones and flops. One gate at the centroid of
+  thousands of flops cannot drive them without three tree levels.
+* Every sink gets the same two levels above it: a regional gate and a
+  local gate. Where a level is missing (flops driven straight by a regional
+  gate, the bank flops, the ungated flops and SRAM pins of the event
+  region, and the event region as a whole, which has no regional gate), a
+  buffer of about the same delay stands in its place. The levels then match
+  by construction instead of by padding at the leaves.
+* The trunk runs from the pin to the centre of the core, a ``BUFx8`` at
+  the pin and then ``BUFx16f`` cells at most 90 um apart. An H-tree of
+  three four-way levels distributes the clock from the centre to 64 leaf
+  cells of 36.7 x 24.5 um. Every leaf is the same number of buffers and the
+  same wire length from the centre, so the regions match by construction.
+  A leaf buffer drives the first-level sinks of its cell, and a cell with
+  more than twelve has one leaf buffer in each half. The spurs that left the
+  corner for each region were tried first (run 13): their stage counts
+  matched, but the tap tree at each region's centre added three levels
+  again.
+* Clock cells are SLVT (``BUFx16f`` and ``BUFx24`` in the trunk and
+  H-tree, ``ICGx5`` for regional clones, ``ICGx3`` for local clones,
+  ``BUFx2``, ``BUFx6f`` and ``BUFx16f`` as stand-ins). They are about 5% of
+  the cells, so the SLVT share stays well under 35%.
+* Trunk and H-tree nets route on M5 to M7. A double-width, double-spacing
+  rule on them was not adopted yet, because the placement estimate cannot
+  see it and the router's cost on this block is high.
+* The lane groups are not pulled inward. With the H-tree the latest sinks
+  are set by the depth of the tree rather than by the distance to the north
+  and east edges.
 
 Latency budget
 --------------
 
-All figures are at the slow corner (SS, 0.63 V, 100 C).
+All figures are at the slow corner (SS, 0.63 V, 100 C), with the
+constraints' 5% derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
-   * - pin to regional gate clock input (trunk and spur)
-     - 190
-   * - through the gate
-     - 35
-   * - leaf tree below the gate
-     - 100
+   * - port driver and trunk to the centre (a ``BUFx8``, three ``BUFx16f``)
+     - 110
+   * - H-tree, three levels to the leaf buffer's output
+     - 110
+   * - regional gate clone (or its stand-in)
+     - 40
+   * - local gate clone (or its stand-in) to its flops
+     - 40
    * - margin
-     - 25
+     - 50
    * - insertion delay limit
      - 350
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Gate input (ps)
-     - Sinks (ps)
-     - Skew within the region (ps)
-   * - lane groups A0, A1, B0, B1
-     - 190
-     - 325
-     - 40
-   * - rule and LTSSM region
-     - 190
-     - 325
-     - 40
-   * - history banks
-     - 190
-     - 325
-     - 20
-   * - event region
-     - 190 (to its local gates)
-     - 325
-     - 40
-
-Every region lands at 325 ps within +-40 ps, so the whole tree holds the
-80 ps skew target. The gate sees the clock about 135 ps before the flops
-that launch its enable, so a regional enable has about 720 ps at the slow
-corner after uncertainty and 5% OCV.
+Skew comes from the spread of loads at the leaves and in the clone
+clusters. The budget is 40 ps within a region and 80 ps across the core.
+A regional enable register is clocked through the same structure as the
+flops it gates, so its gate sees the clock about two gate delays (80 ps)
+ahead of the flops that launch the enable.
 
 As built
 --------
 
-The clock stage builds this trunk by query: BUFx16f buffers every 80 um
-from the pin, a BUFx24 hub, and spurs to the lane group and rule region
-gates (each centred on the pins it drives and sized up to ICGx5), one to
-the bank gates and one to the event region. The stock tree builder adds
-leaf trees only below the gates and spurs, and a balancing step delays the
-early leaf pins towards the latest arrival. The budget of this plan is not
-met. The leaf trees below a regional gate hold two tree levels, a local
-gate from synthesis and up to three more levels, so that at the slow corner
-the sinks land near 640 ps instead of 325 ps. Run 07 gives the
-measured figures for each region.
+The measured figures of each build are in the run records.

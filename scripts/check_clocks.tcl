@@ -85,7 +85,7 @@ set regions {
 }
 
 # Skew within each region, from the trunk plan's budget
-set region_skew {lane_group_a0 40 lane_group_a1 40 lane_group_b0 40 lane_group_b1 40 rules 40 banks 20 events 40}
+set region_skew {lane_group_a0 40 lane_group_a1 40 lane_group_b0 40 lane_group_b1 40 rules 40 banks 40 events 40}
 
 # Collect the clock pins of every flop and SRAM, with their clock and region
 set sinks {}
@@ -148,6 +148,13 @@ foreach pin $sinks {
 puts "check_clocks: $unclocked clock pins reach no clock, $shared reach more than one"
 if {$shared > 0} {
     fail "$shared clock pins reach more than one clock, so their latency is the worst of several"
+}
+
+# Every region of the plan must hold core_clk pins
+foreach {region_name patterns} $regions {
+    if {![dict exists $latency "core_clk/$region_name"]} {
+        fail "plan region $region_name holds no core_clk clock pin"
+    }
 }
 
 # Report mean, largest and skew for each clock and region
@@ -232,6 +239,28 @@ proc trunk_driver {inst pin_name} {
     return ""
 }
 
+# Return the cell that drives a gate's enable, through the buffers that
+# repair adds on the enable net.
+proc enable_source {gate} {
+    set net [[$gate findITerm ENA] getNet]
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 # Return the plan gate that an instance name belongs to, or an empty string.
 proc plan_gate_of {name} {
     global gate_names
@@ -259,8 +288,7 @@ dict for {region gate_name} $plan_gates {
     set enables {}
     set strays 0
     foreach gate $members {
-        set enable [[$gate findITerm ENA] getNet]
-        lappend enables [expr {$enable eq "NULL" ? "" : [$enable getName]}]
+        lappend enables [enable_source $gate]
         set driver [trunk_driver $gate CLK]
         if {![regexp {^clk_(trunk|tree)_} $driver]} {
             incr strays
@@ -269,8 +297,8 @@ dict for {region gate_name} $plan_gates {
             }
         }
     }
-    if {[llength [lsort -unique $enables]] != 1} {
-        fail "$region gate $gate_name has clones on [llength [lsort -unique $enables]] enable nets, not one"
+    if {[llength [lsort -unique $enables]] != 1 || [lindex $enables 0] eq ""} {
+        fail "$region gate $gate_name has clones enabled from [llength [lsort -unique $enables]] sources ([join [lrange [lsort -unique $enables] 0 2] {, }]), not one"
     }
     puts "check: $region gate $gate_name as [llength $members] gates on one enable, [expr {[llength $members] - $strays}] fed from the trunk or H-tree"
 }
@@ -285,7 +313,11 @@ foreach pin $sinks {
     set expected ""
     foreach {prefix gate_name} {u_group_a0/ u_group_a0/u_clock_gate/u_cell u_group_a1/ u_group_a1/u_clock_gate/u_cell
                                u_group_b0/ u_group_b0/u_clock_gate/u_cell u_group_b1/ u_group_b1/u_clock_gate/u_cell
-                               u_rules/ u_rules/u_gate/u_cell} {
+                               u_rules/ u_rules/u_gate/u_cell
+                               u_bank_a0/ u_bank_a0/u_clock_gate/u_cell u_bank_a1/ u_bank_a1/u_clock_gate/u_cell
+                               u_bank_a2/ u_bank_a2/u_clock_gate/u_cell u_bank_a3/ u_bank_a3/u_clock_gate/u_cell
+                               u_bank_b0/ u_bank_b0/u_clock_gate/u_cell u_bank_b1/ u_bank_b1/u_clock_gate/u_cell
+                               u_bank_b2/ u_bank_b2/u_clock_gate/u_cell u_bank_b3/ u_bank_b3/u_clock_gate/u_cell} {
         if {[string match ${prefix}* $name]} {
             set expected $gate_name
         }
