@@ -185,6 +185,9 @@ layout-picture: $(BUILD)/6_final.gds
 # Own checks of the final netlist
 include $(PROJECT_ROOT)/scripts/checks.mk
 
+# Views for integration and their check
+include $(PROJECT_ROOT)/scripts/views.mk
+
 # Sign-off runs, each in its own folder
 SIGNOFF_CONFIG := signoff/anatase_ltc.toml
 SIGNOFF_OUT    := $(PROJECT_ROOT)/build/signoff
@@ -203,7 +206,7 @@ early: $(BUILD)/3_3_place.odb
 
 # Full sign-off of the final layout, then the own checks that it does not make
 .PHONY: signoff own-checks
-own-checks: check-clocks scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails reset-xcheck-rtl flow-check
+own-checks: check-clocks scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails reset-xcheck-rtl flow-check check-views check-views-fails
 
 signoff: $(BUILD)/6_final.gds
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS); \
