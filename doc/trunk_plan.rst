@@ -226,4 +226,73 @@ ahead of the flops that launch the enable.
 As built
 --------
 
-The measured figures of each build are in the run records.
+Run 13 built this structure: 4,805 local clones from 456 synthesized
+gates, regional clone sets of 71 to 286 gates, 153 stand-ins for the
+missing regional level and 585 for the missing local level, four trunk
+buffers and 111 H-tree buffers over 87 leaves. The table gives each region
+after the clock stage, at the slow corner on placement estimates, as late
+arrivals with the 5% derate (the clock check's midpoint reads about 5%
+lower). Routed figures from the clock check follow once the layout is
+routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - lane group A0
+     - 343.0
+     - 389.2
+     - 412.1
+     - 69.1
+   * - lane group A1
+     - 349.5
+     - 385.6
+     - 410.3
+     - 60.8
+   * - lane group B0
+     - 339.9
+     - 382.2
+     - 405.4
+     - 65.5
+   * - lane group B1
+     - 335.4
+     - 387.8
+     - 403.3
+     - 67.9
+   * - rule region
+     - 349.1
+     - 388.6
+     - 417.9
+     - 68.8
+   * - history banks
+     - 355.8
+     - 397.5
+     - 421.8
+     - 66.0
+   * - event region
+     - 346.5
+     - 378.8
+     - 394.5
+     - 48.0
+   * - registers
+     - 350.2
+     - 378.9
+     - 393.1
+     - 42.9
+   * - whole core
+     - 335.4
+     - 386.0
+     - 421.8
+     - 86.4
+
+Against the budget, the trunk took 166 ps instead of 110 and the H-tree
+about 170 instead of 110, because each buffer stage takes 30 to 40 ps at
+the slow corner and the first H-tree level of 122 um needs two hops. The
+gate levels met their budgets (about 42 and 37 ps). The 350 ps limit and
+the 40 ps region budget are therefore missed. The skew within a region
+comes from the spread of leaf loads (1 to 23 sinks before the split) and
+from stand-ins that are faster than the gates they replace.

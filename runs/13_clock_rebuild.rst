@@ -82,9 +82,39 @@ fewer stages (larger leaf cells driven on M7 with a wider rule), and
 pulling the lane groups' core-clock logic inward from the north and east
 edges.
 
+Hold and global route
+---------------------
+
+Hold repair ran at the slow, typical and fast corners, first in the
+functional mode and then in the shift mode, and inserted 13,097 cells
+(27,351 in run 09). Of the 7,425 endpoints that missed hold after the tree,
+4,096 were receive data inputs, which are timed at the pins against a
+receive tree of about 200 ps, and most of the rest scan links inside one
+region. The shift pass needed one cell, but it put that cell (an
+``HB4xp67``) on ``evt_ready``, which the shift mode's 10 ns period allowed
+and which broke functional setup by 78 ps:
+
+::
+
+    u_events/queue_count[7]$_SDFF_PP0_/D   required 1149.1  arrival 1226.8  slack -77.7
+      evt_ready (in)                       785.5
+      hold28770/Y (HB4xp67_ASAP7_75t_L)     862.5
+
+Global route had no overflow (34.4% of the resources, 1,663,721 um of
+wire). On global-route estimates, after repair on 10% of the failing
+endpoints, setup was -49.6 ps (82 endpoints: inside the rule region, and
+the core reset's gate override reaching the clone enables of lane groups
+B0 and B1 across the die) and hold -38.0 ps (714 endpoints, mostly
+``rxb_data`` into lane group B0 and SRAM write data).
+
+The shift pass now runs first and leaves the ports to the functional
+pass, and setup repair after the tree and at global route works on every
+failing endpoint instead of a tenth. The second pass of this run repeats
+the clock, hold and global-route stages with those changes; its figures
+are in the table of runs.
+
 What was not checked
 --------------------
 
-The attempts were judged on placement estimates only. Figures at global
-route and from the clock check on routed wires follow in the table of
-runs once a route exists.
+The attempts were judged on placement estimates. Nothing of this run was
+routed in detail, so the clock check and sign-off have not seen it.

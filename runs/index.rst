@@ -130,3 +130,46 @@ the detailed router's count.
      - 0
      - 0; sign-off drc and lvs pass
      - as run 11
+   * - 13 clock rebuilt
+     - ad3259b (first global route), then this commit
+     - clock stage to the revised plan, hold repair in both modes, global
+       route
+     - -49.6 at global route (82 endpoints)
+     - -1,227.5
+     - -38.0 at global route (714 endpoints), after 13,097 hold cells
+     - 0
+     - not routed
+     - 128,214 cells placed; 149,713 nets routed globally, 1,663,721 um
+
+Stage times
+-----------
+
+Wall time of each stage in run 13 at 6 threads (``NUM_CORES``), beside the
+detailed route of run 11 at 12 threads (``ROUTE_CORES``) and the full
+sign-off run of run 10 at 6 (``SIGNOFF_CORES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - synthesis
+     - about 12 min
+   * - floorplan, grid, scan flops
+     - 1 min 43 s
+   * - global placement and pins
+     - 5 min 54 s
+   * - scan stitching
+     - 11 s
+   * - repair and detailed placement
+     - 2 min 43 s
+   * - clock stage (tree 1 min 37 s, then setup repair)
+     - 7 min 9 s
+   * - hold repair at three corners in both modes
+     - 22 min 52 s
+   * - global route with repair and antennas
+     - 12 min 15 s
+   * - detailed route (run 11, first tree)
+     - 2 h 57 min, 46.3 GB
+   * - full sign-off run (run 10)
+     - 2 h 17 min
