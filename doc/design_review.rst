@@ -317,10 +317,12 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        its flops and up to 53 um from its SRAM clock pin, so the SRAM clock
        pins arrive last with 83 to 117 ps of slew at the typical corner.
      - serious
-     - The SRAM pin's stand-in now sits at the pin rather than at the macro's
-       centre. Cloning each bank gate at its SRAM pin and at its flops is
-       open.
-     - sign-off clock slew on the 16 SRAM clock pins
+     - The SRAM pin's stand-in sits at the pin rather than at the macro's
+       centre, and each bank gate is split into a clone at its SRAM pin and
+       one at each group of its flops.
+     - clock stage on the placement of run 13: the banks spread 39 ps
+       (111 ps before), latest 398 ps; sign-off clock slew on the 16 SRAM
+       clock pins (open)
    * - V4
      - The check counted a clone set as one gate only while every clone
        sat on one enable net, but repair splits that net into buffered

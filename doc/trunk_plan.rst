@@ -19,8 +19,10 @@ Every region keeps one regional gate, a kit ICG behind ``ltc_clock_gate``
 whose enable comes from one register. The gate of a lane group and of the
 rule region is built as a clone set: clones of the one gate that share its
 clock, its enable register and its test enable, each placed at its own
-cluster of sinks. A clone set counts as that one regional gate. The bank
-gates stay single, because each drives ten flops and one SRAM clock pin.
+cluster of sinks. A clone set counts as that one regional gate. A bank
+gate is split the same way into a clone at its SRAM clock pin and one at
+each group of its ten flops, because a single bank gate left its SRAM pin
+last, behind up to 53 um of wire and with over 80 ps of slew.
 
 .. list-table::
    :header-rows: 1

@@ -210,9 +210,13 @@ dict for {region gate} $regional_gates {
     set regional_nets [concat $regional_nets $nets]
     puts "clock_tree: $region gate as [llength $nets] clones"
 }
+# Split each bank gate into a clone at its SRAM clock pin and one at its
+# flops, so that neither side waits on a wire across the bank
+set bank_clones 0
 foreach inst $bank_gates {
-    $inst swapMaster $regional_master
+    incr bank_clones [llength [clone_gate $inst 1 1.0 $regional_master]]
 }
+puts "clock_tree: bank gates as $bank_clones clones"
 
 # Give the sinks of the event region and registers, which have no regional
 # gate, a buffer in its place
@@ -396,7 +400,7 @@ report_worst_slack -min -digits 1
 
 # Repair slew and capacitance, then setup with the tree in place
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 200
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
 detailed_placement
 optimize_mirroring
 check_placement -verbose

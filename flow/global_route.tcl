@@ -30,7 +30,7 @@ report_tns -digits 1
 # again. Hold was repaired with a margin at placement.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental.rpt
 

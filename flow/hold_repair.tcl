@@ -51,13 +51,18 @@ report_worst_slack -min -digits 1
 # With BUFx2 alone the repair inserted 37,894 buffers (run 08), a fifth of
 # the block's instances and the main load on detailed routing.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-# Repair the functional mode, then the shift mode on top. With scan_en at 1
-# only the scan inputs of the flops change from one mode to the other, so
-# the shift pass adds delay on chain links only.
+# Repair the shift mode, then the functional mode on top. The shift pass
+# leaves the ports to the functional pass, because a hold cell that it put
+# on a port (evt_ready, run 13) broke functional setup by 78 ps, which the
+# shift mode's 10 ns period could not see.
 set cells_before [llength [get_cells *]]
-foreach hold_mode {func shift} {
+foreach hold_mode {shift func} {
     read_sdc $::env(PROJECT_ROOT)/constraints/$hold_mode.sdc
     set_propagated_clock [all_clocks]
+    if {$hold_mode eq "shift"} {
+        set_false_path -hold -from [all_inputs]
+        set_false_path -hold -to [all_outputs]
+    }
     estimate_parasitics -placement
     report_worst_slack -min -digits 1
     set mode_before [llength [get_cells *]]
