@@ -3,8 +3,9 @@ Anatase-LTC integration notes
 
 These notes are for the chip team that places ``anatase_ltc`` twice, one
 copy for each x8 half of an x16 capture. The ports and registers are in the
-*Anatase-LTC interface* document. The hand-off views (GDS, LEF, Liberty,
-netlist, SPEF) come from the full pass and are not built yet.
+*Anatase-LTC interface* document. ``make views`` builds the hand-off views
+from the final database into ``build/flow/views`` (see Views below). The
+design is not signed off yet.
 
 Clocks and resets
 -----------------
@@ -82,7 +83,37 @@ by its ``HIST_POINTER`` register, word 0 first.
 Floorplan and power
 -------------------
 
-The block is a 291.44 x 194.40 um core at the planned 53% utilization.
+The block is a 293.652 x 196.02 um core in a 297.972 x 200.34 um die,
+sized for 53% utilization of the synthesized instances.
 Signals use M2 to M7. The supply pins are the M7 straps, which the chip's M8
 straps must cross; the static drop limit of 3% per rail applies to the
 block alone, so a chip budget must leave that share to it.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/flow/views``
+     - Contents
+   * - ``anatase_ltc.lef``
+     - abstract: pins on their layers and edges, obstructions on M1 to M7
+   * - ``anatase_ltc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of each corner, each written in a session with that
+       corner alone, from the functional constraints without the port
+       driving cell and output load
+   * - ``anatase_ltc_slow.spef`` and the others
+     - the flow's own extraction at each corner
+   * - ``anatase_ltc.v``
+     - final netlist without fillers and taps
+   * - ``anatase_ltc_func.sdc``, ``anatase_ltc_shift.sdc``
+     - constraints of each mode, written from the extracted layout
+
+The timing models carry no derate and no clock uncertainty, so you apply
+your own on-chip variation to the block instance. Each output has one late
+clock-to-output arc, which is optimistic for hold at the top: time hold
+across the boundary flat, or leave the block's own hold margin. The
+figures rest on the typical-only SRAM models and are estimates.
+``make check-views`` compares each model with flat timing of the block at
+the same corner and checks every pin against its planned edge and layer.

@@ -229,13 +229,12 @@ As built
 --------
 
 Run 13 built this structure: 4,805 local clones from 456 synthesized
-gates, regional clone sets of 71 to 286 gates, 153 stand-ins for the
-missing regional level and 585 for the missing local level, four trunk
-buffers and 111 H-tree buffers over 87 leaves. The table gives each region
-after the clock stage, at the slow corner on placement estimates, as late
-arrivals with the 5% derate (the clock check's midpoint reads about 5%
-lower). Routed figures from the clock check follow once the layout is
-routed.
+gates, regional clone sets of 71 to 286 gates, 16 bank gate clones, stand-ins
+for the missing levels, four trunk buffers and 111 H-tree buffers over 87
+leaves. The table gives each region after the clock stage of this commit,
+at the slow corner on placement estimates, as late arrivals with the 5%
+derate (the clock check's midpoint reads about 5% lower). Routed figures
+from the clock check follow once the layout is routed.
 
 .. list-table::
    :header-rows: 1
@@ -246,50 +245,50 @@ routed.
      - Latest (ps)
      - Skew (ps)
    * - lane group A0
-     - 343.0
-     - 389.2
-     - 412.1
-     - 69.1
+     - 343.6
+     - 389.6
+     - 412.2
+     - 68.6
    * - lane group A1
-     - 349.5
-     - 385.6
-     - 410.3
-     - 60.8
+     - 349.8
+     - 386.0
+     - 409.4
+     - 59.6
    * - lane group B0
-     - 339.9
-     - 382.2
-     - 405.4
-     - 65.5
+     - 340.5
+     - 382.5
+     - 406.2
+     - 65.7
    * - lane group B1
      - 335.4
-     - 387.8
-     - 403.3
-     - 67.9
+     - 388.0
+     - 403.4
+     - 68.0
    * - rule region
-     - 349.1
-     - 388.6
-     - 417.9
-     - 68.8
+     - 349.8
+     - 388.9
+     - 417.1
+     - 67.3
    * - history banks
-     - 355.8
-     - 397.5
-     - 421.8
-     - 66.0
+     - 357.7
+     - 376.0
+     - 392.5
+     - 34.8
    * - event region
-     - 346.5
-     - 378.8
-     - 394.5
+     - 346.9
+     - 379.5
+     - 394.9
      - 48.0
    * - registers
-     - 350.2
-     - 378.9
-     - 393.1
-     - 42.9
+     - 351.4
+     - 379.3
+     - 393.0
+     - 41.6
    * - whole core
      - 335.4
-     - 386.0
-     - 421.8
-     - 86.4
+     - 386.2
+     - 417.1
+     - 81.7
 
 Against the budget, the trunk took 166 ps instead of 110 and the H-tree
 about 170 instead of 110, because each buffer stage takes 30 to 40 ps at

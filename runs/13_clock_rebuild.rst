@@ -109,9 +109,13 @@ B0 and B1 across the die) and hold -38.0 ps (714 endpoints, mostly
 
 The shift pass now runs first and leaves the ports to the functional
 pass, and setup repair after the tree and at global route works on every
-failing endpoint instead of a tenth. The second pass of this run repeats
-the clock, hold and global-route stages with those changes; its figures
-are in the table of runs.
+failing endpoint instead of a tenth. The second pass repeated the clock, hold and
+global-route stages with those changes (flow of 3b449a5 without the bank
+gate clones). The clock stage ended at -0.5 ps again, hold repair inserted
+11,830 cells (57 in the shift pass), and at global route setup read
+-33.1 ps (TNS -388.7 ps) and hold -158.8 ps after repair. The hold figure
+is worse than the first pass's and was not analysed before the run ended,
+so detailed routing was not started.
 
 What was not checked
 --------------------

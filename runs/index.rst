@@ -131,12 +131,13 @@ the detailed router's count.
      - 0; sign-off drc and lvs pass
      - as run 11
    * - 13 clock rebuilt
-     - ad3259b (first global route), then this commit
+     - ad3259b (first pass); 3b449a5 without the bank gate clones (second)
      - clock stage to the revised plan, hold repair in both modes, global
        route
-     - -49.6 at global route (82 endpoints)
-     - -1,227.5
-     - -38.0 at global route (714 endpoints), after 13,097 hold cells
+     - -49.6 at global route (82 endpoints); second pass -33.1
+     - -1,227.5; second pass -388.7
+     - -38.0 at global route (714 endpoints) after 13,097 hold cells;
+       second pass -158.8 after 11,830, not yet analysed
      - 0
      - not routed
      - 128,214 cells placed; 149,713 nets routed globally, 1,663,721 um

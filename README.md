@@ -43,8 +43,8 @@ rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | -65.2 ps, 105 endpoints (run 10); run 13: -0.5 ps after the tree, GRT_SETUP at global route | sign-off run 10; run 13 |
-| Hold, func and shift | >= 0 | -40.9 ps fast, 326 SRAM input endpoints (run 10); run 13: 13,097 hold cells (27,351 in run 09), GRT_HOLD at global route | sign-off run 10; run 13 |
+| Setup, func, slow corner | WNS >= 0 | -65.2 ps, 105 endpoints (run 10); run 13: -0.5 ps after the tree, -33.1 ps at global route (second pass, TNS -388.7 ps) | sign-off run 10; run 13 |
+| Hold, func and shift | >= 0 | -40.9 ps fast, 326 SRAM input endpoints (run 10); run 13: 13,097 hold cells (27,351 in run 09), second pass 11,830 hold cells and -158.8 ps at global route, not yet analysed | sign-off run 10; run 13 |
 | Setup and removal, shift | >= 0 | run 10 missed at the reset pins (-624.5 and -104.1 ps); the shift constraints now hold the reset pins high, as the test procedure does, and `signoff --early` passes on them; not yet re-timed on a layout | run 10; `signoff --early`, run 13 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
@@ -56,7 +56,7 @@ rest on the typical-only SRAM models and are estimates.
 | Receive clocks insertion, skew | 350 ps, 80 ps | 218.7 and 218.8 ps mean, 22.1 and 45.1 ps | `make check-clocks`, run 11 |
 | core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 11 |
 | SLVT share of cells | <= 35% | 15.3% (run 11); about 23% with the rebuilt tree | run 11; run 13 |
-| Global route overflow | 0 | GRT_OVERFLOW | run 13 |
+| Global route overflow | 0 | 0 (34.4% of the resources, first pass) | run 13 |
 | Detailed route violations | 0 | 0 after pass 7 (run 11); the rebuilt tree is not yet routed | run 11 |
 | DRC, LVS, route check | clean | clean on run 11's layout | `signoff --only drc,lvs,routing`, run 11 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | CI |
@@ -104,7 +104,7 @@ Open:
   pins behind their single bank gates (run 13, placement estimate). Eight
   buffer stages and two gate levels lie on every path; fewer stages and
   pulling the far lane group logic inward are the next levers.
-- Timing at global route (run 13): GRT_SUMMARY. The hold cells are mostly
+- Timing at global route (run 13): setup -33.1 ps and hold -158.8 ps after repair on global-route estimates (second pass; the first read -49.6 and -38.0 ps), so detailed routing was not started. The hold cells are mostly
   on the receive data inputs, which are timed at the pins against a receive
   tree of about 200 ps.
 - The rebuilt layout has not been routed in detail, so no sign-off run
