@@ -99,7 +99,8 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(CTS_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/clock_tree.tcl 2>&1 | tee $(BUILD)/4_1_cts.log; exit $${PIPESTATUS[0]}
 
 $(BUILD)/4_2_hold.odb: $(BUILD)/4_1_cts.odb $(HOLD_INPUTS)
-	$(STAGE) $(PROJECT_ROOT)/flow/hold_repair.tcl 2>&1 | tee $(BUILD)/4_2_hold.log; exit $${PIPESTATUS[0]}
+	export HOLD_MODE=shift; $(STAGE) $(PROJECT_ROOT)/flow/hold_repair.tcl 2>&1 | tee $(BUILD)/4_2_hold_shift.log; exit $${PIPESTATUS[0]}
+	export HOLD_MODE=func; $(STAGE) $(PROJECT_ROOT)/flow/hold_repair.tcl 2>&1 | tee $(BUILD)/4_2_hold.log; exit $${PIPESTATUS[0]}
 
 cts: $(BUILD)/4_1_cts.odb
 hold: $(BUILD)/4_2_hold.odb

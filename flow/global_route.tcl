@@ -26,13 +26,27 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair the setup that the routed wires break, then route the touched nets
-# again. Hold was repaired with a margin at placement.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental.rpt
+# Repair slew, setup and functional hold on the routed estimate, then route
+# the touched nets again. The routed wires moved hold by up to 40 ps from
+# the placement estimate (run 13). Legalizing the repaired cells cost 33 ps
+# of setup in run 13, so a second round repairs setup once more.
+foreach round {1 2} {
+    global_route -start_incremental
+    if {$round == 1} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
+    if {$round == 1} {
+        unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+        repair_timing -hold -hold_margin 5 -setup_margin 0
+        set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_grt_incremental.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
 
 # Antenna check and repair
 repair_antennas -iterations 5 -ratio_margin 30
