@@ -398,8 +398,13 @@ report_clock_min_period
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair slew and capacitance, then setup with the tree in place
+# Repair slew and capacitance, then setup with the tree in place. Repair
+# skips a net that holds a constant, so the test controls' case analysis is
+# lifted for it: the scan enable nets that reach the new gate clones' SE
+# pins were left with up to 421 loads on one buffer (run 14).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
 detailed_placement
 optimize_mirroring

@@ -142,7 +142,11 @@ progress "report before, shift mode"
 est::set_parasitics_src placement
 global_route -start_incremental
 
+# Lift the test controls' case analysis while repairing, since repair skips
+# nets that hold a constant (scan enable slew, run 14)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 progress "repair_design"
 
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 100
@@ -311,6 +315,15 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     progress "detailed_route attempt $attempt"
 }
 progress "detailed_route"
+
+# Stop on a route that the router left with violations. In run 14 the
+# scan enable buffers added here left 2,078 that no pass removed.
+set channel [open $build/5_3_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+    error "eco: detailed_route left $violations violations ($build/5_3_eco_drc.rpt)"
+}
 
 global_connect
 write_db $build/5_3_eco.odb

@@ -33,7 +33,9 @@ report_tns -digits 1
 foreach round {1 2} {
     global_route -start_incremental
     if {$round == 1} {
+        unset_case_analysis [get_ports {scan_en scan_mode}]
         repair_design -slew_margin 20 -cap_margin 20
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
     }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
     if {$round == 1} {

@@ -114,8 +114,9 @@ global-route stages with those changes (flow of 3b449a5 without the bank
 gate clones). The clock stage ended at -0.5 ps again, hold repair inserted
 11,830 cells (57 in the shift pass), and at global route setup read
 -33.1 ps (TNS -388.7 ps) and hold -158.8 ps after repair. The hold figure
-is worse than the first pass's and was not analysed before the run ended,
-so detailed routing was not started.
+is worse than the first pass's, and detailed routing was not started. Run
+14 traced it to the shift pass's port exclusions, which stayed in force for
+the functional pass.
 
 What was not checked
 --------------------
