@@ -190,3 +190,44 @@ incremental route. The fix belongs where the clone gates are made: the
 clock stage and global route now lift the case analysis around their own
 ``repair_design`` too, and the ECO stage stops when its route leaves a
 violation (on this run's report it counts 2,078).
+
+Sign-off
+--------
+
+``signoff run`` judged the final layout (ECO, fill, GDS) at 14 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 10
+     - Run 14
+   * - setup, func, slow
+     - -65.2 ps, 105 endpoints
+     - -6.9 ps, 11 of 66,636 endpoints (34.9 ps in all)
+   * - hold, func and shift
+     - -40.9 ps FF, 326 endpoints
+     - -0.2 ps SS, -2.5 ps TT, -8.1 ps FF, one or two endpoints
+   * - setup and removal, shift
+     - -624.5 and -104.1 ps
+     - pass
+   * - slew
+     - up to 433.9 ps on 79 to 123 pins
+     - up to 514.5 ps on 740 to 861 clock gate ``SE`` pins
+   * - input ports buffered
+     - 11 ports without a buffer
+     - pass
+   * - DRC, LVS
+     - fail
+     - pass
+   * - equivalence, gate-level bench, mutants, coverage
+     - pass
+     - pass
+
+The worst setup path runs inside the rule region
+(``u_rules/g_lane[11].u_lane/taken_age[5]`` to
+``u_rules/g_direction[1].u_former/detail_time[20]``). The hold misses are
+``scan_in[6]`` into ``u_rules/g_lane[7].u_lane/tail_time[7]``'s scan input.
+The crossings check failed on the project's own entry for the reset pins
+in shift mode, which sign-off does not search, so it matched nothing; the
+entry is removed.

@@ -141,13 +141,25 @@ the detailed router's count.
      - 0
      - not routed
      - 128,214 cells placed; 149,713 nets routed globally, 1,663,721 um
+   * - 14 rebuilt tree routed
+     - 2ad2cfc (route); 8f10542 (ECO)
+     - hold in one session per mode, global route, detailed route, ECO,
+       fill, GDS, sign-off run
+     - -2.0 at global route; -19.6 routed, -6.9 after the ECO (extracted)
+     - -2.0 at global route
+     - 12,564 hold cells; -30.2 at global route (28 endpoints); +1.1 fast
+       after the ECO
+     - 0 (34.3%, 1,660,787 um)
+     - 0 after pass 4 (57 min); 2,078 after the ECO's route
+     - 148,472 cells placed
 
 Stage times
 -----------
 
-Wall time of each stage in run 13 at 6 threads (``NUM_CORES``), beside the
-detailed route of run 11 at 12 threads (``ROUTE_CORES``) and the full
-sign-off run of run 10 at 6 (``SIGNOFF_CORES``).
+Wall time of each stage at 6 threads (``NUM_CORES``), with detailed
+routing and the ECO at 12 (``ROUTE_CORES``) and sign-off at 6
+(``SIGNOFF_CORES``) unless noted. Synthesis to placement are from run 13,
+the later stages from run 14.
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +176,18 @@ sign-off run of run 10 at 6 (``SIGNOFF_CORES``).
      - 11 s
    * - repair and detailed placement
      - 2 min 43 s
-   * - clock stage (tree 1 min 37 s, then setup repair)
-     - 7 min 9 s
-   * - hold repair at three corners in both modes
-     - 22 min 52 s
-   * - global route with repair and antennas
-     - 12 min 15 s
-   * - detailed route (run 11, first tree)
-     - 2 h 57 min, 46.3 GB
+   * - clock stage (tree, then setup repair)
+     - about 7 min
+   * - hold repair, shift session then functional session, three corners
+     - 2 min 2 s and 12 min 46 s
+   * - global route with two repair rounds and antennas
+     - 21 min 40 s
+   * - detailed route
+     - 62 min with loading and writing, peak 47.7 GB (run 11: 2 h 57 min,
+       46.3 GB)
+   * - ECO (extraction, repair, three route attempts, extraction, reports)
+     - 82 min, peak 46.6 GB
+   * - fill, final views and GDS
+     - 1 min 14 s
    * - full sign-off run (run 10)
      - 2 h 17 min

@@ -74,12 +74,6 @@ from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into its own two-flop synchronizer with an asynchronous clear"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "scan_mode takes each reset straight from its pin around the synchronizer; the test procedure holds every reset pin high during shift, so the shift constraints set them constant"
-
 # Synchronizers
 [[crossing]]
 scheme = "synchroniser"

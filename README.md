@@ -17,8 +17,8 @@ bursts of short sets beyond the 16-cycle event bound).
 
 The picture is the routed design of run 11, M2 (blue), M3 (red) and M4
 (green), from its GDS (`doc/layout.png`, made by `make layout-picture`,
-flow commit `b706deb`). It shows the first clock tree, not the rebuilt one
-of run 13, which has not been routed yet. The eight history SRAMs and the
+flow commit `b706deb`). It shows the first clock tree; the picture of
+run 14's routed layout with the rebuilt tree is still to be made. The eight history SRAMs and the
 four queue macros stand in the row along the bottom edge (white); the lane
 groups, the rule region and the event region fill the rows above.
 
@@ -32,43 +32,43 @@ table in `runs/index.rst`.
 
 ## Targets and results
 
-The last full sign-off run is run 10 (`runs/10_full_signoff.rst`), on the
-first-pass layout of run 09 with the first clock tree (flow commit
-`e9252dd`, tree of `ca284f7`); its figures are in `runs/signoff.csv`. The
-RTL, the constraints and the clock tree have changed since. Rows marked
-run 13 come from the rebuilt clock stage up to global route (this commit's
-flow), on placement and global-route estimates, and rows marked bench or
-CI from the sign-off of the sources at this commit. SRAM timing and power
-rest on the typical-only SRAM models and are estimates.
+The last sign-off run is run 14 (`runs/14_closure_route.rst`): the
+rebuilt clock tree routed in detail, then the post-route ECO, fill and GDS,
+judged by `signoff run` in both modes at the slow, typical and fast
+corners. Its layout was built by the flow of commit `8f10542` (`2ad2cfc` up
+to detailed route), in a build folder that already held run 13's
+placement, not from a clean checkout. The ECO's incremental route left
+2,078 router violations (see Open). SRAM timing and power rest on the
+typical-only SRAM models and are estimates. Rows marked bench or CI come
+from the sign-off of the sources at this commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | -65.2 ps, 105 endpoints (run 10); run 13: -0.5 ps after the tree, -33.1 ps at global route (second pass, TNS -388.7 ps) | sign-off run 10; run 13 |
-| Hold, func and shift | >= 0 | -40.9 ps fast, 326 SRAM input endpoints (run 10); run 13: 13,097 hold cells (27,351 in run 09), second pass 11,830 hold cells and -158.8 ps at global route, not yet analysed | sign-off run 10; run 13 |
-| Setup and removal, shift | >= 0 | run 10 missed at the reset pins (-624.5 and -104.1 ps); the shift constraints now hold the reset pins high, as the test procedure does, and `signoff --early` passes on them; not yet re-timed on a layout | run 10; `signoff --early`, run 13 |
+| Setup, func, slow corner | WNS >= 0 | -6.9 ps, 11 of 66,636 endpoints, 34.9 ps in all (run 10: -65.2 ps) | sign-off, run 14 |
+| Hold, func and shift, three corners | >= 0 | -0.2 ps SS, -2.5 ps TT, -8.1 ps FF, one or two endpoints at `scan_in[6]` (run 10: -40.9 ps on 326) | sign-off, run 14 |
+| Setup and removal, shift | >= 0 | met (run 10: -624.5 and -104.1 ps) | sign-off, run 14 |
+| Hold cells | a small fraction of 27,351 | 12,564 | run 14 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 13 worst over all runs | bench |
-| Event latency, bursts of short sets | <= 16 cycles | 16 (18 before the rule lane drop rule) | bench, `burst` |
-| core_clk insertion delay | 350 ps | 591.7 ps on run 11's layout (sign-off measure); about 400 ps for the rebuilt tree (placement estimate) (fails) | `make check-clocks`, run 11; run 13 |
-| core_clk skew | 80 ps | 80.4 ps on run 11's layout; about 80 ps for the rebuilt tree (placement estimate) (fails) | `make check-clocks`, run 11; run 13 |
-| Clock slew | 60 ps | 118.0 ps on 136 clock pins (run 10) | sign-off, run 10 |
+| Event latency, bursts of short sets | <= 16 cycles | 16 | bench, `burst` |
+| core_clk insertion delay | 350 ps | about 390 ps mean on placement and global-route estimates for the rebuilt tree (fails); 591.7 ps on run 11's layout | run 14; `make check-clocks`, run 11 |
+| core_clk skew | 80 ps | about 80 ps on estimates for the rebuilt tree; 80.4 ps on run 11's layout | run 14; run 11 |
+| Pin slew | 320 ps | 514.5 ps on 740 to 861 clock gate `SE` pins (scan enable nets) | sign-off, run 14 |
+| Input ports buffered | every port | every port | sign-off, run 14 |
 | Receive clocks insertion, skew | 350 ps, 80 ps | 218.7 and 218.8 ps mean, 22.1 and 45.1 ps | `make check-clocks`, run 11 |
 | core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 11 |
-| SLVT share of cells | <= 35% | 15.3% (run 11); about 23% with the rebuilt tree | run 11; run 13 |
-| Global route overflow | 0 | 0 (34.4% of the resources, first pass) | run 13 |
-| Detailed route violations | 0 | 0 after pass 7 (run 11); the rebuilt tree is not yet routed | run 11 |
-| DRC, LVS, route check | clean | clean on run 11's layout | `signoff --only drc,lvs,routing`, run 11 |
+| Global route overflow | 0 | 0 (34.3% of the resources) | run 14 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 after pass 4 in 57 min, peak 47.7 GB; 2,078 after the ECO's route | run 14 |
+| DRC, LVS | clean | pass | sign-off, run 14 |
+| Equivalence, gate-level bench | pass | pass | sign-off, run 14 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI |
-| Synthesized cells | 125,000 planned | 128,214 placed cells after scan and input buffers | run 13 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI, sign-off run 14 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
 | Static IR drop | <= 3% per rail | 1.39% VDD, 1.25% VSS (estimate) | sign-off, run 10 |
-| Power, workload at typical | none | 61.4 mW, 54.6 of it in the SRAMs (estimate) | sign-off, run 10 |
 
-The design is not signed off. The last full `signoff run` (run 10) ends
-SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its
-figure, which a new run of the rebuilt layout will replace.
+The design is not signed off. Every item that run 14 failed stands in
+`signoff/pending` with its figure.
 
 ## What is closed and open
 
@@ -84,34 +84,40 @@ Closed:
   flush and bursts of short sets. Line and branch coverage and mutants run
   in CI.
 - Constraints for both modes. In shift mode the reset pins are held high,
-  as the test procedure does, and the scan flops' D pins stay timed.
-- The clock rebuilt to the revised trunk plan (run 13): local gates split
-  into clones as the last level above their flops, regional gates as clone
-  sets on their one enable, stand-in buffers for missing levels, an SLVT
-  trunk to the centre and a four-way H-tree; no balancing buffers. Scan
-  chains stitched within a clock region; input ports buffered; hold
-  repaired at three corners in both modes (13,097 cells, half of before).
-- The own clock check times the clock as sign-off does (its mean equals
-  sign-off's `clock_latency` on run 11's layout to 0.1 ps) and checks the
-  clone sets and both gate levels.
-- An ECO stage on the routed database (`make eco`), and the views for
-  integration with their own check (`make views`, `make check-views`).
+  as the test procedure does, and the scan flops' D pins stay timed. Shift
+  setup and removal now pass.
+- The clock rebuilt to the revised trunk plan: local gates split into
+  clones as the last level above their flops, regional gates as clone sets
+  on their one enable, stand-in buffers for missing levels, an SLVT trunk
+  to the centre and a four-way H-tree; no balancing buffers.
+- Hold repaired in one session per mode at three corners (12,564 cells),
+  with functional hold and a second setup round at global route.
+- Detailed routing of the rebuilt layout in 57 minutes at 12 threads to no
+  violation, against 2 h 57 min for the first layout.
+- The own clock check times the clock as sign-off does and checks the
+  clone sets and both gate levels. Views for integration with their own
+  check (`make views`, `make check-views`).
 
 Open:
 
-- The clock misses its limits: about 400 ps of insertion on the rebuilt
-  tree against 350, and about 80 ps of skew, most of it at the history SRAM
-  pins behind their single bank gates (run 13, placement estimate). Eight
-  buffer stages and two gate levels lie on every path; fewer stages and
-  pulling the far lane group logic inward are the next levers.
-- Timing at global route (run 13): setup -33.1 ps and hold -158.8 ps after repair on global-route estimates (second pass; the first read -49.6 and -38.0 ps), so detailed routing was not started. The hold cells are mostly
-  on the receive data inputs, which are timed at the pins against a receive
-  tree of about 200 ps.
-- The rebuilt layout has not been routed in detail, so no sign-off run
-  covers it. Detailed routing of the first layout took 2 h 57 min and
-  46 GB at 12 threads; the ECO stage's trial on that layout showed that an
-  incremental route reworks every net (pin access 24 minutes and the first
-  pass 10% through after 9 minutes at 4 threads, when it was stopped).
+- The core clock misses its insertion limit: about 390 ps against 350 on
+  estimates, with eight buffer stages and two gate levels on every path.
+  Four structures were tried (run 13). On a global-route estimate a wider
+  wire on the trunk and H-tree saves about 25 ps, but twice the minimum
+  width is not a legal ASAP7 width, and the next legal one (five times)
+  is untried.
+- Scan enable slew: the clone gates made in the clock stage hang on scan
+  enable nets that every repair skipped, because `scan_en` is constant in
+  both modes. The flow now lifts the case analysis around each
+  `repair_design`; run 14's layout predates that at the clock stage and
+  global route, and its ECO buffered the nets on the routed block, which
+  left 2,078 router violations. The next run rebuilds from the clock stage.
+- Setup misses by 6.9 ps on 11 rule region endpoints, and hold by up to
+  8.1 ps at `scan_in[6]`, after the ECO.
+- The router's peak memory is 47.7 GB against the 38 GB aim, and it grows
+  with the area swept (a clock-only route grew at the same pace).
+- The clock check has not yet been run on a routed layout of the rebuilt
+  tree, and `make signoff` has not been run from a clean checkout.
 - Four mutants survive: a history bank's wake term stuck at 1, the rule
   region's work term stuck at 0, a queue macro's read clock inverted (a
   timing fault that a zero-delay simulation cannot see) and the former's
