@@ -231,3 +231,15 @@ The worst setup path runs inside the rule region
 The crossings check failed on the project's own entry for the reset pins
 in shift mode, which sign-off does not search, so it matched nothing; the
 entry is removed.
+
+Next pass to global route
+-------------------------
+
+With the case analysis lifted at the clock stage and global route (commit
+``8f10542``), the clock, hold and global-route stages ran again from the
+same placement. The clock stage's repair now buffered 174 nets with 603
+cells (the scan enable nets among them), hold repair inserted 59 and 12,495
+cells, and global route ended with setup at -0.4 ps (TNS -0.5 ps), hold at
+-15.8 ps on the global-route estimate, and no overflow (34.4%,
+1,666,292 um). This database was not routed in detail before the run
+ended.
