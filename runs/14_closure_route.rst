@@ -243,3 +243,15 @@ cells, and global route ended with setup at -0.4 ps (TNS -0.5 ps), hold at
 -15.8 ps on the global-route estimate, and no overflow (34.4%,
 1,666,292 um). This database was not routed in detail before the run
 ended.
+
+What was not checked
+--------------------
+
+The sign-off run started at the GDS and was still in its timing audits
+(shift mode, slow corner) two hours later, when the session ended it. The
+clocks, routing, grid, IR drop, power, macros, goals and record checks gave
+no verdict, so the run has no SIGNOFF line and ``runs/signoff.csv`` was not
+re-recorded. The own checks (``make check-clocks`` and the rest) did not
+run on this layout. The layout carries the ECO route's 2,078 router
+violations, which the DRC deck did not flag; the routing check, which
+would judge the LEF rules, gave no verdict.

@@ -67,8 +67,10 @@ from the sign-off of the sources at this commit.
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
 | Static IR drop | <= 3% per rail | 1.39% VDD, 1.25% VSS (estimate) | sign-off, run 10 |
 
-The design is not signed off. Every item that run 14 failed stands in
-`signoff/pending` with its figure.
+The design is not signed off. Run 14's sign-off run was ended in its
+timing audits, before the clocks, routing, grid, IR drop and power checks
+gave a verdict, and the own checks did not run on its layout. Every item
+that it failed stands in `signoff/pending` with its figure.
 
 ## What is closed and open
 
