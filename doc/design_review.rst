@@ -230,9 +230,10 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Hold repaired in one stage at the slow, typical and fast corners, in
        the functional mode and then the shift mode. Chains are stitched
-       within one clock region.
-     - run 13 (hold cells counted after the stage); floorplan check fails a
-       chain that crosses regions
+       within one clock region. Each mode repairs in a session of its own,
+       because constraints read in one session add up.
+     - run 14: 12,564 hold cells, sign-off hold within 8.1 ps at one scan
+       input; floorplan check fails a chain that crosses regions
    * - C4
      - Local gate enables in the event and rule regions missed setup by
        65 ps, because the gate saw the clock three or four tree levels ahead
@@ -249,7 +250,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The test procedure holds every reset pin high during shift, so the
        shift constraints set them constant. The D pins of scan flops stay
        timed.
-     - next full sign-off run (shift slack)
+     - run 14: sign-off passes shift setup and removal
    * - C6
      - 11 input ports reached logic with no buffer, and 79 to 123 pins
        exceeded the 320 ps slew limit after routing.
@@ -257,15 +258,17 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - ``buffer_ports`` on every input at placement; slew and capacitance
        repaired with a 20% margin at placement, after the tree and at global
        route, and on extracted wires in the ECO stage.
-     - run 13 (649 input buffers); ECO trial on run 11 (112 slew misses to
-       none before routing)
+     - run 14: sign-off passes the port buffers; slew still fails on the
+       clock gate ``SE`` pins of the scan enable nets, which repair skipped
+       while ``scan_en`` was constant (now lifted in every repair)
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the machine's 47 GB,
        so a whole sign-off build took about 6 hours.
      - moderate
-     - Open. The balancing and hold cells that crowded the first layout are
-       gone from the new tree; the route has not been repeated.
-     - not yet run
+     - Open for memory. Without the balancing cells and with half the hold
+       cells, the route takes 57 minutes, but its memory still peaks at
+       47.7 GB.
+     - run 14
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
@@ -273,8 +276,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - ECO stage (``make eco``) on the routed database: repair on extracted
        wires, then incremental global and detailed route; it keeps the
        database when nothing changed.
-     - ECO trial on run 11: repair done, route stopped in its first pass
-       (see the run record)
+     - run 14: setup -19.6 to -6.9 ps and fast hold -32.0 to +1.1 ps; its
+       route of the rebuffered scan enable nets left 2,078 violations, and
+       the stage now stops on such a route
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block
