@@ -70,8 +70,9 @@ from the sign-off of the sources at this commit.
 
 The design is not signed off. Run 14's sign-off run was ended in its
 last checks, before the routing, IR drop, goals and record checks gave a
-verdict (clocks, grid, macros and power had passed), and the own checks did not run on its layout. Every item
-that it failed stands in `signoff/pending` with its figure.
+verdict (clocks, grid, macros and power had passed), and the own checks
+did not run on its layout. Every item that it failed stands in
+`signoff/pending` with its figure.
 
 ## What is closed and open
 
