@@ -19,9 +19,6 @@ proc progress {step} {
 set stage_input $::env(BUILD)/5_2_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count $::env(NUM_CORES)
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 
 # Extract the routed wires. The platform's rules hold one process corner, so
 # slow and fast read the same values.
@@ -82,11 +79,11 @@ proc report_shift {label database spef} {
         [list set mode shift] \
         [list source $::env(PROJECT_ROOT)/flow/load.tcl] \
         [list set_thread_count $::env(NUM_CORES)] \
+        [list read_spef -corner slow $spef] \
+        [list read_spef -corner fast $spef] \
         [list set ::clock_tree_built 1] \
         [list read_sdc $::env(PROJECT_ROOT)/constraints/shift.sdc] \
         {set_propagated_clock [all_clocks]} \
-        [list read_spef -corner slow $spef] \
-        [list read_spef -corner fast $spef] \
         [list proc report_eco {label} [info body report_eco]] \
         [list report_eco $label]]
 }
@@ -129,6 +126,15 @@ side_session extract [list \
 foreach corner {slow fast} {
     read_spef -corner $corner $spef_before
 }
+
+# Read the constraints on the extracted wires. The port budgets count from
+# the register nearest the mean clock arrival, which the constraints choose
+# when they are read. Read before the parasitics, they chose it on wires of
+# no length: this stage read +1.1 ps of hold at the fast corner where
+# sign-off read -8.1 ps at scan_in[6] (run 14).
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 progress "extraction before"
 report_eco before
 progress "report before"
@@ -149,7 +155,10 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 progress "repair_design"
 
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 100
+# Repair setup with a margin: in run 14 the routes of the changed nets took
+# 7.5 ps from the slack that repair left on their estimates (+0.6 ps placed,
+# -6.9 ps routed)
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 100
 progress "repair_timing -setup"
 
 # Free the LVT delay cells for hold, as at placement. The SRAM inputs need
