@@ -177,17 +177,17 @@ picture: $(BUILD)/3_3_place.odb
 	klayout -zz -r $(PROJECT_ROOT)/scripts/layout_picture.py \
 		-rd boxes=$(BUILD)/3_3_place.boxes -rd out=$(PROJECT_ROOT)/doc/placement.png
 
-# Layout picture of the routed block from the final GDS (doc/layout.png is generated here)
-.PHONY: layout-picture
-layout-picture: $(BUILD)/6_final.gds
-	klayout -zz -r $(PROJECT_ROOT)/scripts/gds_picture.py -rd gds=$(BUILD)/6_final.gds \
-		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(PROJECT_ROOT)/doc/layout.png
-
 # Own checks of the final netlist
 include $(PROJECT_ROOT)/scripts/checks.mk
 
 # Views for integration and their check
 include $(PROJECT_ROOT)/scripts/views.mk
+
+# Layout picture of the routed block
+include $(PROJECT_ROOT)/scripts/picture.mk
+
+# Timing tables of the sign-off run
+include $(PROJECT_ROOT)/scripts/tables.mk
 
 # Sign-off runs, each in its own folder
 SIGNOFF_CONFIG := signoff/anatase_ltc.toml

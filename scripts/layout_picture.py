@@ -6,7 +6,7 @@ import pya
 boxes_file = globals().get("boxes")
 out_file = globals().get("out")
 if not boxes_file or not out_file:
-    raise SystemExit("layout_picture: give -rd boxes=... -rd out=...")
+    raise RuntimeError("layout_picture: give -rd boxes=... -rd out=...")
 
 # Colour each unit of the floorplan
 colours = {
