@@ -5,7 +5,7 @@ These notes are for the chip team that places ``anatase_ltc`` twice, one
 copy for each x8 half of an x16 capture. The ports and registers are in the
 *Anatase-LTC interface* document. ``make views`` builds the hand-off views
 from the final database into ``build/flow/views`` (see Views below). The
-design is not signed off yet.
+design is not signed off: see What is not signed off at the end.
 
 Clocks and resets
 -----------------
@@ -84,10 +84,36 @@ Floorplan and power
 -------------------
 
 The block is a 293.652 x 196.02 um core in a 297.972 x 200.34 um die,
-sized for 53% utilization of the synthesized instances.
-Signals use M2 to M7. The supply pins are the M7 straps, which the chip's M8
-straps must cross; the static drop limit of 3% per rail applies to the
-block alone, so a chip budget must leave that share to it.
+sized for 53% utilization of the synthesized instances (63.3% of the core
+once the tree, repair and hold cells are placed). Signals use M2 to M7.
+
+The abstract has 773 pins, every signal pin on an edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - north
+     - M5
+     - 290: direction A's receive ports, ``rxa_clk`` and ``rxa_rst_n``
+   * - east
+     - M4
+     - 290: direction B's receive ports, ``rxb_clk`` and ``rxb_rst_n``
+   * - south
+     - M5
+     - 191: ``core_clk``, ``core_rst_n``, APB, event stream and test
+       ports
+   * - over the core
+     - M7
+     - ``VDD`` and ``VSS``, 28 vertical straps each
+
+The abstract blocks M1 to M7 over the block (all but a 0.72 um strip on
+the west edge, which has no pins), so the chip routes across it on M8 and
+M9 only. The supply pins are the M7 straps, which the chip's M8 straps
+must cross. The static drop limit of 3% per rail applies to the block
+alone, so a chip budget must leave that share to it.
 
 Views
 -----

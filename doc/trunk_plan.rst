@@ -228,72 +228,138 @@ ahead of the flops that launch the enable.
 As built
 --------
 
-Run 13 built this structure: 4,805 local clones from 456 synthesized
-gates, regional clone sets of 71 to 286 gates, 16 bank gate clones, stand-ins
-for the missing levels, four trunk buffers and 111 H-tree buffers over 87
-leaves. The table gives each region after the clock stage of this commit,
-at the slow corner on placement estimates, as late arrivals with the 5%
-derate (the clock check's midpoint reads about 5% lower). Routed figures
-from the clock check follow once the layout is routed.
+The routed layout of run 15 carries this structure: 4,805 local clones
+from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
+87 leaves, and the regional gates below as clone sets.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Earliest (ps)
-     - Mean (ps)
-     - Latest (ps)
-     - Skew (ps)
+     - Regional gate
+     - Clones on its enable
    * - lane group A0
-     - 343.6
-     - 389.6
-     - 412.2
-     - 68.6
+     - ``u_group_a0/u_clock_gate/u_cell``
+     - 67
    * - lane group A1
-     - 349.8
-     - 386.0
-     - 409.4
-     - 59.6
+     - ``u_group_a1/u_clock_gate/u_cell``
+     - 93
    * - lane group B0
-     - 340.5
-     - 382.5
-     - 406.2
-     - 65.7
+     - ``u_group_b0/u_clock_gate/u_cell``
+     - 84
    * - lane group B1
-     - 335.4
-     - 388.0
-     - 403.4
-     - 68.0
+     - ``u_group_b1/u_clock_gate/u_cell``
+     - 69
    * - rule region
-     - 349.8
-     - 388.9
-     - 417.1
-     - 67.3
-   * - history banks
-     - 357.7
-     - 376.0
-     - 392.5
-     - 34.8
-   * - event region
-     - 346.9
-     - 379.5
-     - 394.9
-     - 48.0
-   * - registers
-     - 351.4
-     - 379.3
-     - 393.0
-     - 41.6
-   * - whole core
-     - 335.4
-     - 386.2
-     - 417.1
-     - 81.7
+     - ``u_rules/u_gate/u_cell``
+     - 286
+   * - each history bank
+     - ``u_bank_*/u_clock_gate/u_cell``
+     - 2 (one at the SRAM clock pin, one at the flops)
 
-Against the budget, the trunk took 166 ps instead of 110 and the H-tree
-about 170 instead of 110, because each buffer stage takes 30 to 40 ps at
-the slow corner and the first H-tree level of 122 um needs two hops. The
-gate levels met their budgets (about 42 and 37 ps). The 350 ps limit and
-the 40 ps region budget are therefore missed. The skew within a region
-comes from the spread of leaf loads (1 to 23 sinks before the split) and
-from stand-ins that are faster than the gates they replace.
+``make check-clocks`` on the final database finds every gate of the plan,
+each clone fed from the trunk or H-tree, and prints for the rule region:
+
+::
+
+    check: rules gate u_rules/u_gate/u_cell as 286 gates on one enable, 286 fed from the trunk or H-tree
+    check: 25170 core_clk sinks below a local and a regional level, 0 without
+    check: core_clk flops behind a clock gate 24615 of 25154 (97.9%)
+
+The 61 core_clk flops outside the gates are the enable registers, which run
+on the ungated clock. SLVT cells are 21.2% of the block.
+
+The table gives insertion delay and skew on the routed wires, from the
+flow's extraction at each corner with the constraints' derates, as the
+midpoint of early and late arrival at every flop and SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Mean, slow (ps)
+     - Largest, slow (ps)
+     - Skew, slow (ps)
+     - Mean, fast (ps)
+     - Largest, fast (ps)
+     - Skew, fast (ps)
+   * - lane group A0
+     - 375.1
+     - 398.5
+     - 66.2
+     - 264.0
+     - 285.9
+     - 49.2
+   * - lane group A1
+     - 378.9
+     - 402.7
+     - 65.0
+     - 268.4
+     - 288.4
+     - 45.7
+   * - lane group B0
+     - 386.9
+     - 428.9
+     - 88.0
+     - 276.3
+     - 318.2
+     - 73.6
+   * - lane group B1
+     - 387.8
+     - 426.3
+     - 80.8
+     - 275.2
+     - 309.3
+     - 61.4
+   * - rule region
+     - 386.2
+     - 435.2
+     - 87.8
+     - 273.7
+     - 321.9
+     - 72.8
+   * - history banks
+     - 377.4
+     - 406.5
+     - 49.7
+     - 271.8
+     - 297.8
+     - 42.3
+   * - event region
+     - 381.5
+     - 410.7
+     - 58.8
+     - 273.0
+     - 302.2
+     - 47.7
+   * - whole core
+     - 383.8
+     - 435.2
+     - 102.8
+     - 272.3
+     - 321.9
+     - 85.1
+   * - ``rxa_clk``
+     - 174.7
+     - 187.7
+     - 30.4
+     - 118.5
+     - 128.9
+     - 22.1
+   * - ``rxb_clk``
+     - 183.5
+     - 206.9
+     - 44.9
+     - 126.1
+     - 149.1
+     - 36.5
+
+Against the budget, the core clock misses the 350 ps insertion limit by
+85 ps at the slow corner, the 80 ps skew limit by 23 ps and the 40 ps
+region budget in every region. On placement estimates (run 13) the trunk
+took 166 ps instead of 110 and the H-tree about 170 instead of 110, since
+each buffer stage takes 30 to 40 ps at the slow corner and the first
+H-tree level of 122 um needs two hops. The gate levels met their budgets
+(about 42 and 37 ps). The routed wires move the latest sinks later and
+widen every region's spread, most in the rule region and lane groups B0
+and B1. The receive clocks meet their limits.

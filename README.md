@@ -15,12 +15,14 @@ review finding or a failing test; the two changes since freeze came from
 failing directed tests (a short core reset across an APB transfer, and
 bursts of short sets beyond the 16-cycle event bound).
 
-The picture is the routed design of run 11, M2 (blue), M3 (red) and M4
-(green), from its GDS (`doc/layout.png`, made by `make layout-picture`,
-flow commit `b706deb`). It shows the first clock tree; the picture of
-run 14's routed layout with the rebuilt tree is still to be made. The eight history SRAMs and the
-four queue macros stand in the row along the bottom edge (white); the lane
-groups, the rule region and the event region fill the rows above.
+The picture is the routed layout of run 15 (`doc/layout.png`, made by
+`make layout-picture` from the final database). The eight history SRAMs
+(HA0 to HB3) and the four queue macros (Q0 to Q3) stand in the row along
+the bottom edge. The lane groups, the rule region, the event region and
+the registers fill the rows above, each cell coloured by its region. The
+thick black line is the core_clk trunk from its pin in the southwest
+corner to the centre, the thin lines are the H-tree, and the small squares
+are the clones of the regional clock gates.
 
 ![Routed design](doc/layout.png)
 
@@ -150,7 +152,8 @@ Open:
 | `make reset-xcheck`, `make reset-xcheck-fails` | four-state reset simulation of the final netlist in Icarus, and of a broken copy |
 | `make flow-report` | setup timing of both modes at the slow corner on the placed database |
 | `make picture` | `doc/placement.png` from the placed database (generated file) |
-| `make layout-picture` | `doc/layout.png` from the final GDS (generated file) |
+| `make layout-picture` | `doc/layout.png` from the final database: regions, SRAM row, regional gates and the core_clk trunk (generated file) |
+| `make timing-tables` | `doc/timing.rst` from the sign-off run's timing reports (generated file) |
 
 Needed on the machine: OpenROAD and OpenROAD-flow-scripts (with `FLOW_HOME`
 set), Yosys, Verilator, Icarus Verilog, KLayout, and the `signoff` command,
