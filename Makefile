@@ -54,9 +54,10 @@ HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(DRT_END_ITER))
 ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
+SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco final gds check-clocks flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco swap final gds check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -123,8 +124,14 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_INPUTS)
 
 eco: $(BUILD)/5_3_eco.odb
 
+# Threshold swaps on the extracted ECO layout, with the wires kept
+$(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_INPUTS)
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_swap.tcl 2>&1 | tee $(BUILD)/5_4_swap.log; exit $${PIPESTATUS[0]}
+
+swap: $(BUILD)/5_4_swap.odb
+
 # Fill, final views and GDS
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(FINISH_INPUTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_4_swap.odb $(FINISH_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; exit $${PIPESTATUS[0]}
 
 # The platform's stream script finds the LEFs relative to the DEF, so the DEF

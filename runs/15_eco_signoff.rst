@@ -113,19 +113,30 @@ judges such a net on its placement estimate, which meets the limit, and so
 leaves it. The scan enable tree needs its fanout bounded where the clone
 gates are made, so that no net depends on one long ladder.
 
-Threshold swap trial
+Threshold swap stage
 --------------------
 
 A swap between the LVT and SLVT flavours of a cell keeps its footprint and
 its pins (the two LEF views differ only in the implant layer), so it
-needs no new route. A trial stage on the ECO database, with
-``repair_timing -sequence vt_swap -match_cell_footprint``, took setup at
-the slow corner from -13.5 to -3.7 ps in five swaps. It also replaced a
-hold cell (``HB4xp67``) with a ``BUFx4_ASAP7_75t_SL`` of the same
-footprint, which the stage's own check of every change stopped. The
-trial's swaps are not in this layout, and the stage is not part of the
-flow. The OpenROAD session also stops with signal 11 on the first swap
-unless the global router's incremental mode is open.
+needs no new route. A new stage after the ECO (``make swap``,
+``flow/eco_swap.tcl``) reads the ECO's extraction and runs
+``repair_timing -sequence vt_swap -match_cell_footprint`` with every other
+move turned off. It then stops on any change other than a flavour swap in
+place.
+
+Run on this run's ECO database, the first try replaced a hold cell
+(``HB4xp67``) with a ``BUFx4_ASAP7_75t_SL`` of the same footprint, and the
+stage's check stopped it. The stage now keeps the hold cells with
+``set_dont_touch``. The second try swapped 11 cells in 8.5 minutes and took
+setup at the slow corner from -13.5 to -3.7 ps, with hold unchanged
+(+14.1 ps slow, +1.1 ps fast) and SLVT at 21.3% of the cells. The three
+endpoints left are enables of the event region's local gate clones
+(``u_events/_12665__clone_6/ENA``). The OpenROAD session stops with
+signal 11 on the first swap unless the global router's incremental mode
+is open, so the stage opens it.
+
+The stage was added after this run's layout was built: the sign-off below
+judges the ECO database without the swaps.
 
 Clock check on the routed layout
 --------------------------------

@@ -145,6 +145,7 @@ Open:
 | `make cts`, `make hold` | the clock trunk, leaf trees and balancing with setup repair, then hold repair |
 | `make grt`, `make route` | global route with repair, then detailed route up to pass `DRT_END_ITER` |
 | `make eco` | repair on the routed wires in both modes and an incremental route, or nothing when nothing changed |
+| `make swap` | LVT to SLVT swaps on the failing setup paths of the routed ECO database, with the wires kept |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region at the slow and fast corners, the built tree against the plan, gated and SLVT shares, utilization |
 | `make views`, `make check-views` | LEF abstract, Liberty models and SPEF per corner, netlist and mode SDCs, and their check against flat timing |
