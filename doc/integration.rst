@@ -113,7 +113,10 @@ The abstract blocks M1 to M7 over the block (all but a 0.72 um strip on
 the west edge, which has no pins), so the chip routes across it on M8 and
 M9 only. The supply pins are the M7 straps, which the chip's M8 straps
 must cross. The static drop limit of 3% per rail applies to the block
-alone, so a chip budget must leave that share to it.
+alone, so a chip budget must leave that share to it. Fed over its own M7
+straps, the block drops 1.47% on ``VDD`` and 1.40% on ``VSS`` (sign-off
+run 15, at 0.7 V). The figure rests on the SRAM models' power, so it is an
+estimate.
 
 Views
 -----
@@ -143,3 +146,38 @@ across the boundary flat, or leave the block's own hold margin. The
 figures rest on the typical-only SRAM models and are estimates.
 ``make check-views`` compares each model with flat timing of the block at
 the same corner and checks every pin against its planned edge and layer.
+
+What is not signed off
+----------------------
+
+Sign-off run 15 judged the final layout in both modes at the slow,
+typical and fast corners. Every check passed apart from the items below,
+so the block is not signed off. Treat them as known limits when you
+integrate it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run 15)
+     - Cause
+   * - setup, func, slow corner
+     - -13.5 ps on 6 of 66,636 endpoints
+     - the post-route ECO's changed nets lost 15.2 ps once routed
+   * - pin slew
+     - up to 606.4 ps against 320 on 107 to 157 ``SE`` pins
+     - scan enable nets of about 120 loads, with more routed RC than
+       repair estimates
+   * - core_clk insertion delay
+     - 435.2 ps against 350 at the slow corner
+     - eight buffer stages and two gate levels on every path
+   * - core_clk skew
+     - 102.8 ps against 80 at the slow corner
+     - spread of leaf loads and routed wire in the rule region and lane
+       groups B0 and B1
+
+The slew misses sit on the scan enable, which is static in functional
+operation. The clock misses are already counted in the block's slack,
+since sign-off times the propagated clock. Hold meets at every corner in both modes. Timing by
+mode and corner is in the *Anatase-LTC timing by mode and corner*
+document.

@@ -138,6 +138,44 @@ is open, so the stage opens it.
 The stage was added after this run's layout was built: the sign-off below
 judges the ECO database without the swaps.
 
+Sign-off
+--------
+
+``signoff run --record`` at 12 cores took 2 h 19 min and ended with
+``SIGNOFF FAIL`` (25 checks passed). Lock was not applicable, since the run
+was made from a checkout without the locked limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 14
+     - Run 15
+   * - setup, func, slow
+     - -6.9 ps, 11 endpoints
+     - -13.5 ps, 6 of 66,636 endpoints (32.7 ps in all)
+   * - hold, func and shift, three corners
+     - -8.1 ps FF at ``scan_in[6]``
+     - met, +1.1 ps FF
+   * - slew
+     - up to 514.5 ps on 740 to 861 pins
+     - up to 606.4 ps on 107 to 157 ``SE`` pins
+   * - crossings
+     - fail (a shift-mode entry that matched nothing)
+     - pass
+   * - routing, DRC, LVS, clocks, IR drop (1.47% VDD, 1.40% VSS, estimate)
+     - no verdict on routing and IR drop
+     - pass
+
+The slack check also failed on the pending rows for hold, since nothing
+failed under them; they are removed. The worst setup path runs from
+``u_core_reset/reset_retime2`` to
+``u_group_b1/g_lane[0].u_former/first_record[104]``. ``runs/signoff.csv``
+holds this run's figures. The own checks passed on the same layout apart
+from the clock check: 17 of 17 scan chains shift, no control output is
+unknown after reset, the views agree with flat timing within 1 ps, and the
+floorplan check passes; each failed on its broken copy.
+
 Clock check on the routed layout
 --------------------------------
 

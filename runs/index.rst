@@ -152,6 +152,17 @@ the detailed router's count.
      - 0 (34.3%, 1,660,787 um)
      - 0 after pass 4 (57 min); 2,078 after the ECO's route
      - 148,472 cells placed
+   * - 15 routed with the scan enable repair
+     - 8f10542 (to detailed route); 9eceee6 (ECO)
+     - detailed route, ECO, fill, GDS, sign-off run, own checks
+     - -0.4 at global route; -17.7 routed, -13.5 after the ECO
+       (extracted)
+     - -0.5 at global route; -32.7 after the ECO
+     - 11,972 hold-repair cells in the final netlist; +1.1 fast after
+       the ECO
+     - 0 (34.4%, 1,666,292 um)
+     - 0 after pass 5 (67 min); 0 after the ECO's route
+     - 148,660 cells placed
 
 Stage times
 -----------
@@ -159,7 +170,8 @@ Stage times
 Wall time of each stage at 6 threads (``NUM_CORES``), with detailed
 routing and the ECO at 12 (``ROUTE_CORES``) and sign-off at 6
 (``SIGNOFF_CORES``) unless noted. Synthesis to placement are from run 13,
-the later stages from run 14.
+the clock stage to global route from run 14, and the later stages from
+run 15.
 
 .. list-table::
    :header-rows: 1
@@ -183,11 +195,13 @@ the later stages from run 14.
    * - global route with two repair rounds and antennas
      - 21 min 40 s
    * - detailed route
-     - 62 min with loading and writing, peak 47.7 GB (run 11: 2 h 57 min,
-       46.3 GB)
-   * - ECO (extraction, repair, three route attempts, extraction, reports)
-     - 82 min, peak 46.6 GB
+     - 67 min, peak 47.7 GB, up to 14 GB in swap (run 14: 62 min; run 11:
+       2 h 57 min, 46.3 GB)
+   * - ECO (extraction, repair, two route attempts, extraction, reports)
+     - 79 min, peak 46.6 GB (run 14: 82 min)
+   * - threshold swap (trial on run 15's ECO database, 3 threads)
+     - 8 min 30 s
    * - fill, final views and GDS
-     - 1 min 14 s
-   * - full sign-off run (run 10)
-     - 2 h 17 min
+     - about 4 min
+   * - full sign-off run (run 15, 12 cores)
+     - 2 h 19 min

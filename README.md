@@ -29,52 +29,59 @@ are the clones of the regional clock gates.
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the design review is `doc/design_review.rst`, the
 clock trunk plan is `doc/trunk_plan.rst`, and notes for chip integration
-are in `doc/integration.rst`. Runs are recorded in `runs/`, with their
+are in `doc/integration.rst`, and timing by mode and corner is in
+`doc/timing.rst`. Runs are recorded in `runs/`, with their
 table in `runs/index.rst`.
 
 ## Targets and results
 
-The last sign-off run is run 14 (`runs/14_closure_route.rst`): the
-rebuilt clock tree routed in detail, then the post-route ECO, fill and GDS,
-judged by `signoff run` in both modes at the slow, typical and fast
-corners. Its layout was built by the flow of commit `8f10542` (`2ad2cfc` up
-to detailed route), in a build folder that already held run 13's
-placement, not from a clean checkout. The ECO's incremental route left
-2,078 router violations (see Open). SRAM timing and power rest on the
-typical-only SRAM models and are estimates. Rows marked bench or CI come
-from the sign-off of the sources at this commit.
+The last sign-off run is run 15 (`runs/15_eco_signoff.rst`): the rebuilt
+clock tree routed in detail, the post-route ECO, fill and GDS, judged by
+`signoff run --record` in both modes at the slow, typical and fast
+corners, and the own checks on the same layout. Its layout was built by
+the flow of commit `8f10542` up to detailed route and `9eceee6` for the
+ECO, in a build folder that already held run 13's placement, not from a
+clean checkout. The threshold swap stage (`make swap`) came after it and
+is not in this layout. SRAM timing and power rest on the typical-only
+SRAM models and are estimates. Rows marked bench or CI come from the
+sign-off of the sources at this commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | -6.9 ps, 11 of 66,636 endpoints, 34.9 ps in all (run 10: -65.2 ps) | sign-off, run 14 |
-| Hold, func and shift, three corners | >= 0 | -0.2 ps SS, -2.5 ps TT, -8.1 ps FF, one or two endpoints at `scan_in[6]` (run 10: -40.9 ps on 326) | sign-off, run 14 |
-| Setup and removal, shift | >= 0 | met (run 10: -624.5 and -104.1 ps) | sign-off, run 14 |
-| Hold cells | a small fraction of 27,351 | 12,564 | run 14 |
+| Setup, func, slow corner | WNS >= 0 | -13.5 ps, 6 of 66,636 endpoints, 32.7 ps in all (run 10: -65.2 ps); -3.7 ps with the swap stage on the same database | sign-off, run 15 |
+| Hold, func and shift, three corners | >= 0 | met, +1.1 ps worst at the fast corner (run 10: -40.9 ps on 326) | sign-off, run 15 |
+| Setup and removal, shift | >= 0 | met (run 10: -624.5 and -104.1 ps) | sign-off, run 15 |
+| Hold cells | a small fraction of 27,351 | 11,972 | run 15 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 13 worst over all runs | bench |
 | Event latency, bursts of short sets | <= 16 cycles | 16 | bench, `burst` |
-| core_clk insertion delay | 350 ps | about 390 ps mean on placement and global-route estimates for the rebuilt tree (fails); 591.7 ps on run 11's layout | run 14; `make check-clocks`, run 11 |
-| core_clk skew | 80 ps | about 80 ps on estimates for the rebuilt tree; 80.4 ps on run 11's layout | run 14; run 11 |
-| Clock slew, clock checks | 60 ps | pass (run 10: 118.0 ps on 136 pins) | sign-off, run 14 |
-| Pin slew | 320 ps | 514.5 ps on 740 to 861 clock gate `SE` pins (scan enable nets) | sign-off, run 14 |
-| Input ports buffered | every port | every port | sign-off, run 14 |
-| Receive clocks insertion, skew | 350 ps, 80 ps | 218.7 and 218.8 ps mean, 22.1 and 45.1 ps | `make check-clocks`, run 11 |
-| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 11 |
-| Global route overflow | 0 | 0 (34.3% of the resources) | run 14 |
-| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 after pass 4 in 57 min, peak 47.7 GB; 2,078 after the ECO's route | run 14 |
-| DRC, LVS | clean | pass | sign-off, run 14 |
-| Equivalence, gate-level bench | pass | pass | sign-off, run 14 |
+| core_clk insertion delay | 350 ps | 435.2 ps largest, 383.8 ps mean at the slow corner (fails; run 11: 591.7 ps) | `make check-clocks`, run 15 |
+| core_clk skew | 80 ps | 102.8 ps at the slow corner (fails; run 11: 80.4 ps) | `make check-clocks`, run 15 |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 187.7 and 206.9 ps largest, 30.4 and 44.9 ps | `make check-clocks`, run 15 |
+| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 15 |
+| SLVT cells | <= 35% | 21.2% | `make check-clocks`, run 15 |
+| Clock slew, clock checks | 60 ps | pass (run 10: 118.0 ps on 136 pins) | sign-off, run 15 |
+| Pin slew | 320 ps | 606.4 ps on 107 to 157 clock gate `SE` pins (scan enable nets) | sign-off, run 15 |
+| Input ports buffered | every port | every port | sign-off, run 15 |
+| Global route overflow | 0 | 0 (34.4% of the resources) | run 15 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 after pass 5 in 67 min, peak 47.7 GB; 0 after the ECO's route | run 15 |
+| DRC, LVS | clean | pass | sign-off, run 15 |
+| Equivalence, gate-level bench | pass | pass | sign-off, run 15 |
+| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views within 1 ps of flat timing | own checks, run 15 |
 | Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | CI |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI, sign-off run 14 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | CI, sign-off run 15 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
-| Static IR drop | <= 3% per rail | 1.39% VDD, 1.25% VSS (estimate) | sign-off, run 10 |
+| Static IR drop | <= 3% per rail | 1.47% VDD, 1.40% VSS (estimate) | sign-off, run 15 |
 
-The design is not signed off. Run 14's sign-off run was ended in its
-last checks, before the routing, IR drop, goals and record checks gave a
-verdict (clocks, grid, macros and power had passed), and the own checks
-did not run on its layout. Every item that it failed stands in
-`signoff/pending` with its figure.
+The design is not signed off. Sign-off run 15 ended with `SIGNOFF FAIL`
+(25 checks passed): slack failed on its setup miss and on two pending
+rows for hold that nothing failed any more (both rows are now removed, so
+the same layout would read `SIGNOFF OPEN`), and electrical stayed open on
+the scan enable slew. Lock was not applicable, since the run was made
+from a checkout without the locked limits beside it.
+Each item that it failed, and each own check that failed, stands in
+`signoff/pending` with its figure and cause.
 
 ## What is closed and open
 
@@ -91,39 +98,41 @@ Closed:
   in CI.
 - Constraints for both modes. In shift mode the reset pins are held high,
   as the test procedure does, and the scan flops' D pins stay timed. Shift
-  setup and removal now pass.
+  setup and removal pass.
 - The clock rebuilt to the revised trunk plan: local gates split into
   clones as the last level above their flops, regional gates as clone sets
   on their one enable, stand-in buffers for missing levels, an SLVT trunk
   to the centre and a four-way H-tree; no balancing buffers.
-- Hold repaired in one session per mode at three corners (12,564 cells),
-  with functional hold and a second setup round at global route.
-- Detailed routing of the rebuilt layout in 57 minutes at 12 threads to no
-  violation, against 2 h 57 min for the first layout.
-- The own clock check times the clock as sign-off does and checks the
-  clone sets and both gate levels. Views for integration with their own
-  check (`make views`, `make check-views`).
+- Hold: repaired in one session per mode at three corners, again at
+  global route and in the post-route ECO, which now reads the constraints
+  on the extracted wires. Hold meets at every corner in both modes with
+  11,972 hold cells.
+- Detailed routing of the rebuilt layout in about an hour at 12 threads to
+  no violation, and the post-route ECO's incremental route to no
+  violation (run 15).
+- Views for integration with their own check (`make views`,
+  `make check-views`), timing tables from the sign-off run
+  (`doc/timing.rst`), the trunk plan as built and the integration notes.
 
 Open:
 
-- The core clock misses its insertion limit: about 390 ps against 350 on
-  estimates, with eight buffer stages and two gate levels on every path.
-  Four structures were tried (run 13). On a global-route estimate a wider
-  wire on the trunk and H-tree saves about 25 ps, but twice the minimum
-  width is not a legal ASAP7 width, and the next legal one (five times)
-  is untried.
-- Scan enable slew: the clone gates made in the clock stage hang on scan
-  enable nets that every repair skipped, because `scan_en` is constant in
-  both modes. The flow now lifts the case analysis around each
-  `repair_design`; run 14's layout predates that at the clock stage and
-  global route, and its ECO buffered the nets on the routed block, which
-  left 2,078 router violations. The next run rebuilds from the clock stage.
-- Setup misses by 6.9 ps on 11 rule region endpoints, and hold by up to
-  8.1 ps at `scan_in[6]`, after the ECO.
-- The router's peak memory is 47.7 GB against the 38 GB aim, and it grows
-  with the area swept (a clock-only route grew at the same pace).
-- The clock check has not yet been run on a routed layout of the rebuilt
-  tree, and `make signoff` has not been run from a clean checkout.
+- Setup misses by 13.5 ps on 6 endpoints after the ECO. The ECO's repair
+  judges the nets it changes on placement estimates, and their routes took
+  15.2 ps. The new swap stage recovers 9.8 ps of it on the same database
+  without touching a wire; the last 3.7 ps are local gate enables in the
+  event region.
+- Scan enable slew: 107 to 157 clock gate `SE` pins over 320 ps, on nets
+  of about 120 loads whose routed RC (up to 16.7 kohm of wire on one net)
+  the placement estimate does not show. The fanout of the scan enable tree
+  needs a bound where the clone gates are made.
+- The core clock misses its insertion and skew limits on the routed
+  layout (435.2 and 102.8 ps against 350 and 80). Four tree structures
+  were tried (runs 07, 11, 13); eight buffer stages of 30 to 40 ps each and
+  two gate levels stand on every path.
+- The router's peak memory is 47.7 GB against the 38 GB aim, and a whole
+  `make signoff` takes about 6 hours (synthesis to GDS about 3 h 40 min,
+  sign-off 2 h 19 min at 12 cores), so it has not been run from a clean
+  checkout.
 - Four mutants survive: a history bank's wake term stuck at 1, the rule
   region's work term stuck at 0, a queue macro's read clock inverted (a
   timing fault that a zero-delay simulation cannot see) and the former's
