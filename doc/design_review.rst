@@ -1,14 +1,17 @@
 Anatase-LTC design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through
-it: ordinary operation, limits and errors, mode changes, and the budgets. A
-second review of the plan added cases S1 to S6. Cases C1 to C10 come from
+The table below lists the failing cases found in the design. Each row
+gives the case, its severity, the fix taken into the specification or the
+reason for none, and the test or run that covers it. You will find the
+bench runs in the last column under their ``+test`` argument. Every
+finding held for the design as first written.
+
+Before design work, a first review worked concrete cases through the
+block: ordinary operation, limits and errors, mode changes, and the
+budgets. A second review added cases S1 to S6. Cases C1 to C10 come from
 reading the first routed layouts and their sign-off runs (runs 09 to 12),
-and cases V1 onwards from a review of the revised clock plan. Every finding below held for
-the plan as first written. The table gives the failing case, its severity,
-the fix taken into the specification or the reason for none, and the test
-or run that covers it. Bench runs are named by their ``+test`` argument.
+and cases V1 onwards from a review of the revised clock plan.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +25,17 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
    * - R1
      - During reset no direction is armed and no record waits, so every
        regional enable is 0. Registers behind the gates see no clock edge
-       and never take their synchronous reset. After arming, a FIFO read
+       and do not take their synchronous reset. After arming, a FIFO read
        pointer comes up at a random value and stale entries decode as sets.
        A zero-start simulation hides this.
      - serious
-     - Every gate enable, regional or local, is forced on while its
-       domain's reset is asserted and for four cycles after release
+     - All gate enables, regional and local, are forced on while the reset
+       of their domain is asserted and for four cycles after release
        (``gate_force`` of the reset synchronizer).
      - gate-level bench from random and all-ones starts (sign-off
        ``gatesim``, passed on the synthesized, clock-stage and first-pass
-       routed netlists in runs 09 and 10);
-       ``reset_core`` followed by arming
+       routed netlists in runs 09 and 10), and ``reset_core`` followed by
+       arming
    * - R2
      - The rule table sat in the rule region, whose clock runs only while a
        direction is armed. Descriptor writes after reset completed on APB
@@ -47,9 +50,10 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        end in one window. With only the newest set latched, the TS1 lost
        its checks in some window alignments.
      - serious
-     - Two-entry set queue per rule lane, oldest first. The second set's
-       latency is 14 cycles, 15 behind the other direction's summary. A set
-       that finds the queue full is counted and flagged.
+     - Each rule lane has a two-entry set queue, served oldest first. The
+       second set has a latency of 14 cycles, 15 behind the summary of the
+       other direction. A set that finds the queue full is counted and
+       flagged.
      - ``skp``: 8- and 12-symbol SKPs after a malformed TS1 on every lane,
        and a stream of short sets that overfills the queue
    * - R4
@@ -58,23 +62,23 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        still PAD. The cross-lane check reported a disagreement on a correct
        link at every such transition.
      - serious
-     - Cross-lane checks compare each lane's current run, only once every
-       lane has sent at least ``K`` identical sets (``CROSS_K``, default
-       4).
+     - Cross-lane checks compare the current run of each lane, and only
+       once all lanes have sent at least ``K`` identical sets (``CROSS_K``,
+       default 4).
      - ``cross_lane``: PAD to value and TS1 to TS2 with skew of 0 to 8
        words, and a persistent disagreement on one lane
    * - R5
      - The four queue macros stood side by side with all pins on the left
-       edge, so three faced a neighbour's obstruction and could not be
-       routed.
+       edge. Three of them faced the obstruction of a neighbour and could
+       not be routed.
      - serious
      - The queue macros form one face-to-face pair stacked two high with a
        12 um channel.
-     - first trial placement; floorplan check script (orientation and pin
-       channels); global route without overflow in runs 08 and 09;
-       sign-off ``macros`` (11 of 11) and ``placement`` passed in run 10;
-       detailed route clean in run 11, where sign-off ``routing``, ``drc``
-       and ``lvs`` pass
+     - first trial placement and floorplan check script (orientation and
+       pin channels). Global route had no overflow in runs 08 and 09,
+       sign-off ``macros`` (11 of 11) and ``placement`` passed in run 10,
+       and detailed route was clean in run 11, where sign-off ``routing``,
+       ``drc`` and ``lvs`` pass.
    * - R6
      - With ``evt_ready`` low, a summary formed while the stream register
        held an earlier one was lost without a count.
@@ -88,8 +92,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        cycle, so events were lost with the queue nearly empty and no drop
        counted.
      - minor
-     - One holder per engine and direction stages a phase's events, drained
-       at four a cycle; every drop is counted and flagged.
+     - One holder per engine and direction stages the events of a phase and
+       is drained at four a cycle. Each drop is counted and flagged.
      - ``backpressure``: sixteen lanes violating six slots in one phase,
        drop counter and flag against the model
    * - R8
@@ -97,53 +101,56 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        cycles after the record flag. Records passing a register stage in a
        closed rule region could be stranded at disarm.
      - minor
-     - The enable is the former's record flag register itself; records run
-       to the bank with no register stage.
-     - ``history``: disarm with records in flight, then readout; bank enable
-       timing in the sign-off timing run
+     - The enable is the record flag register of the former itself, and
+       records run to the bank with no register stage.
+     - ``history`` (disarm with records in flight, then readout) and bank
+       enable timing in the sign-off timing run
    * - R9
      - The event region, with the queue SRAM clock pins behind local gates,
        had no place in the trunk plan, and gated branches built one net at a
        time are not balanced.
      - minor
-     - The event region has its own spur and budget; gated branches are
-       balanced after the leaf trees are built.
-     - own clock script: insertion and skew per region against the trunk
-       plan (run 07: the regions are built and measured, and miss the plan's
-       insertion and skew; run 09 on the routed wires: the event region
-       442.2 ps and 73.6 ps of skew at the slow corner against its 40 ps
-       budget); sign-off ``slack`` in run 10: the event region's local
-       gate enables are the worst setup paths of the block (-65.2 ps)
+     - The event region has a dedicated spur and budget, and gated branches
+       are balanced after the leaf trees are built.
+     - own clock script, insertion and skew per region against the trunk
+       plan. In run 07 the regions are built and measured and miss the
+       planned insertion and skew. In run 09 on the routed wires the event
+       region reaches 442.2 ps, with 73.6 ps of skew at the slow corner
+       against its 40 ps budget. In run 10, sign-off ``slack`` finds the
+       local gate enables of the event region to be the worst setup paths
+       of the block (-65.2 ps).
    * - R10
      - The enable budget assumed the gate sees the clock 110 ps early, where
-       the plan's own split gives 135 ps.
+       the planned split gives 135 ps.
      - minor
-     - 135 ps, about 720 ps for an enable after uncertainty and OCV.
+     - The budget uses 135 ps, which leaves about 720 ps for an enable after
+       uncertainty and OCV.
      - setup at each regional gate at the slow corner (sign-off ``slack``,
-       gating checks; run 10 on the routed layout: all 13 regional gates
-       meet it, worst +66.5 ps at lane group B0, the rule region +76.0 ps)
+       gating checks). In run 10 on the routed layout all 13 regional gates
+       meet it, worst +66.5 ps at lane group B0 and +76.0 ps in the rule
+       region.
    * - R11
      - ``cells = 100000`` lets the size check pass up to 150,000 cells, and
        the limits hold no insertion delay or skew.
      - not adopted
      - The ceiling is twice the estimate because synthesis settings alone
-       move the count by half; the size is held at 50,000 by
+       move the count by half. The size is held at 50,000 by
        ``RULE_ENGINES``. The own clock script measures the 350 ps and 80 ps
        targets for every clock, SRAM clock pins included.
-     - cell count at first synthesis in a run record; own clock script in
-       every full run
+     - cell count at first synthesis in a run record, and own clock script
+       in every full run
    * - R12
      - Choosing ``RULE_ENGINES`` to reach 50,000 cells adds rule logic only
        to reach a size.
      - not adopted
-     - Engines set the number of checks each set gets (four per engine), so
-       every engine serves the function, and the range 8 to 16 is part of
-       the requirements.
+     - Engines set the number of checks each set gets (four per engine).
+       Each engine therefore serves the function, and the range 8 to 16 is
+       part of the requirements.
      - cell count and chosen value recorded at first synthesis
    * - S1
      - A lane-group gate closed after the FIFO flush without waiting for the
        decoders and formers. A record flag set on the group's last edge
-       could never be cleared, so the bank, whose enable is that flag,
+       could not be cleared. The bank, whose enable is that flag, then
        wrote the same record every cycle and overwrote its whole history in
        256 cycles.
      - serious
@@ -155,12 +162,12 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
    * - S2
      - One LTSSM state qualified all lanes of a direction. With lane 0
        three sets ahead of lane 7 across Polling.Active to
-       Polling.Configuration, either lane 7's last TS1 sets or lane 0's
-       first TS2 sets were judged in the wrong state and reported on a
-       healthy link.
+       Polling.Configuration, either the last TS1 sets of lane 7 or the
+       first TS2 sets of lane 0 were judged in the wrong state and reported
+       on a healthy link.
      - serious
-     - Each lane keeps its own qualifying state, which follows the LTSSM
-       only on the lane's own first set of the new state, and is held
+     - Each lane keeps a separate qualifying state. It follows the LTSSM
+       only on the first set of the new state on that lane, and is held
        through the four phases of a set.
      - ``cross_lane``: one lane lagging three sets across the transition,
        with state-dependent type rules
@@ -170,7 +177,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        ``evt_ready``.
      - serious
      - A stream register holds the presented event unchanged until
-       accepted; merging, priority and drop flags apply only to events
+       accepted. Merging, priority and drop flags apply only to events
        behind it.
      - ``backpressure``: ``evt_data`` compared in every stalled cycle
    * - S4
@@ -179,18 +186,18 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        near and far registers on different edges and could tear an event
        or a history write, or glitch a closed gate.
      - serious
-     - Two plain retiming flops follow each reset synchronizer, and every
-       synchronous reset and gate override comes from the second, so
-       assertion is timed too.
+     - Two plain retiming flops follow each reset synchronizer. All
+       synchronous resets and gate overrides come from the second flop, so
+       that assertion is timed too.
      - reset lines of ``make flow-report`` (the retimed reset is a timed
-       path in every domain) and ``signoff --early`` (``constrained``);
+       path in every domain) and ``signoff --early`` (``constrained``), and
        ``reset_core`` in mid-traffic
    * - S5
      - The history former wrote only ended runs. A link partner that hangs
-       on one TS1 never ends its run, so the sets that show where training
+       on one TS1 does not end its run, so the sets that show where training
        stopped were missing from the history after disarm.
      - serious
-     - Disarm closes every open run: after the flush each former writes its
+     - Disarm closes all open runs. After the flush, each former writes its
        final record, flagged as open at disarm, before the gate may close.
      - ``history``: a lane repeating one TS1, then disarm and readout
    * - S6
@@ -202,38 +209,41 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - ``history``: readout colliding with record writes while armed
    * - C1
      - The own clock check read 442.2 ps as the largest core_clk insertion
-       where sign-off read a mean arrival of 546.4 ps. Its extraction never
-       reached the timer, it loaded two corners in one session, and it read
+       where sign-off read a mean arrival of 546.4 ps. Its extraction did
+       not reach the timer, it loaded two corners in one session, and it read
        the constraints before the parasitics.
      - serious
-     - One corner per session, the extraction written to SPEF and read back,
-       the SDC read after it, and sign-off's measure (midway between early
-       and late arrival) at every flop and SRAM clock pin.
-     - ``make check-clocks`` on the layout of run 11: mean 544.3 ps against
-       sign-off's 544.32 ps; fails on a copy with six buffers ahead of a
-       regional gate
+     - The check loads one corner per session, writes the extraction to SPEF
+       and reads it back, and reads the SDC after it. It uses the sign-off
+       measure (midway between early and late arrival) at each flop and
+       SRAM clock pin.
+     - ``make check-clocks`` on the layout of run 11 gives a mean of
+       544.3 ps against 544.32 ps in sign-off, and fails on a copy with six
+       buffers ahead of a regional gate
    * - C2
      - Before balancing, the sinks of the first tree arrived between 420
-       and 641 ps. Every region hung on one gate at its centroid, with three
+       and 641 ps. Each region hung on one gate at its centroid, with three
        tree levels below it and up to four more below each local gate, and
        balancing padded every early sink with ``BUFx2`` chains.
      - serious
-     - Local gates split into clones as the last level above their flops,
-       regional gates built as clone sets on their one enable, a buffer in
-       place of each missing level, and an SLVT trunk to the centre with a
-       four-way H-tree (trunk plan).
-     - run 13: latest sink 419 ps (late arrival, placement estimate) against
-       640, no balancing buffers; the 350 ps limit is still missed
+     - Local gates are split into clones as the last level above their
+       flops, and regional gates are built as clone sets on their single
+       enable. A buffer takes the place of each missing level, and an SLVT
+       trunk runs to the centre with a four-way H-tree (trunk plan).
+     - run 13: latest sink 419 ps (late arrival, placement estimate)
+       against 640, with no balancing buffers. The 350 ps limit is still
+       missed.
    * - C3
      - 27,351 hold cells, most of them on shift paths between regions of
        different latency, and SRAM inputs that miss hold at the fast corner.
      - serious
-     - Hold repaired in one stage at the slow, typical and fast corners, in
+     - Hold is repaired in one stage at the slow, typical and fast corners, in
        the functional mode and then the shift mode. Chains are stitched
        within one clock region. Each mode repairs in a session of its own,
        because constraints read in one session add up.
-     - run 14: 12,564 hold cells, sign-off hold within 8.1 ps at one scan
-       input; floorplan check fails a chain that crosses regions
+     - run 15: 11,972 hold cells in the final netlist, sign-off hold met at
+       every corner in both modes (+1.1 ps at the fast corner). The
+       floorplan check fails a chain that crosses regions.
    * - C4
      - Local gate enables in the event and rule regions missed setup by
        65 ps, because the gate saw the clock three or four tree levels ahead
@@ -250,59 +260,61 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - The test procedure holds every reset pin high during shift, so the
        shift constraints set them constant. The D pins of scan flops stay
        timed.
-     - run 14: sign-off passes shift setup and removal
+     - runs 14 and 15: sign-off passes shift setup and removal
    * - C6
      - 11 input ports reached logic with no buffer, and 79 to 123 pins
        exceeded the 320 ps slew limit after routing.
      - moderate
-     - ``buffer_ports`` on every input at placement; slew and capacitance
-       repaired with a 20% margin at placement, after the tree and at global
-       route, and on extracted wires in the ECO stage.
-     - run 14: sign-off passes the port buffers; slew still fails on the
-       clock gate ``SE`` pins of the scan enable nets, which repair skipped
-       while ``scan_en`` was constant (now lifted in every repair)
+     - ``buffer_ports`` runs on every input at placement. Slew and
+       capacitance are repaired with a 20% margin at placement, after the
+       tree and at global route, and on extracted wires in the ECO stage.
+     - run 15: sign-off passes the port buffers. Slew still fails on 107 to
+       157 clock gate ``SE`` pins (606.4 ps worst). They sit on scan enable
+       nets of about 120 loads, whose routed RC the placement estimate does
+       not show (open).
    * - C7
-     - Detailed routing took 2 h 57 min and 46 GB of the machine's 47 GB,
+     - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.
      - moderate
      - Open for memory. Without the balancing cells and with half the hold
-       cells, the route takes 57 minutes, but its memory still peaks at
-       47.7 GB.
-     - run 14
+       cells, the route takes about an hour, but its memory still peaks at
+       47.7 GB, and the ECO's incremental route takes 43 minutes more.
+     - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min)
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
      - moderate
-     - ECO stage (``make eco``) on the routed database: repair on extracted
-       wires, then incremental global and detailed route; it keeps the
-       database when nothing changed.
-     - run 14: setup -19.6 to -6.9 ps and fast hold -32.0 to +1.1 ps; its
-       route of the rebuffered scan enable nets left 2,078 violations, and
-       the stage now stops on such a route
+     - An ECO stage (``make eco``) works on the routed database. It repairs
+       on extracted wires, then runs incremental global and detailed route,
+       and keeps the database when nothing changed.
+     - run 15: setup -17.7 to -13.5 ps, fast hold -22.4 to +1.1 ps and
+       pins over the slew limit 215 to 161, with 0 violations after its
+       route. The threshold swap stage that follows reaches -3.7 ps on the
+       same database without a new route.
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block
        ending a run, a run of exactly 65,535 sets, re-arming during a flush.
        A burst of short sets was outside the 16-cycle bound.
      - serious
-     - Directed tests for each. The short reset hung a transfer: the core now
-       holds a reset notice until the APB request falls. Bursts reached 18
-       cycles: a set that would wait more than six cycles for its window is
-       dropped and counted.
+     - Each case has a directed test. The short reset hung a transfer, and
+       the core now holds a reset notice until the APB request falls.
+       Bursts reached 18 cycles, and a set that would wait more than six
+       cycles for its window is now dropped and counted.
      - ``reset_short``, ``record_pair``, ``record_skew``, ``cut_short``,
        ``run_exact``, ``rearm_flush``, ``burst`` (burst latency 16)
    * - C10
      - Mutants of the clock gates' wake terms survive.
      - minor
-     - Sign-off's bench may not look inside the design, and the gates'
+     - The sign-off testbench may not look inside the design, and gate
        activity is not visible at the ports, so no bench check can catch
        them. They stay listed as survivors.
      - ``signoff --only mutants``: 27 of 30 caught, 19 of 20 control
    * - V1
-     - The revised plan budgeted 110 ps each for the trunk and the H-tree,
-       but each buffer stage takes 30 to 40 ps at the slow corner, and the
-       first H-tree level of 122 um needs two hops. The built tree lands near
-       420 ps.
+     - The revised clock plan budgeted 110 ps each for the trunk and the
+       H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,
+       and the first H-tree level of 122 um needs two hops. The built tree
+       lands near 420 ps.
      - serious
      - The trunk plan gives the measured stage delays beside the budget,
        and the 350 ps cap stays open with its cause. Fewer stages (longer
@@ -310,23 +322,25 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
        inward are the next levers.
      - ``make check-clocks`` on a routed database (open)
    * - V2
-     - Skew is not matched by construction: leaf buffers drive 1 to 23
+     - Skew is not matched by construction. Leaf buffers drive 1 to 23
        sinks, and the stand-ins are faster than the gates they replace.
      - serious
      - Open. Leaf loads and stand-in sizes are the next changes to the
        clock stage.
      - ``make check-clocks``, region and core skew at both corners
    * - V3
-     - A bank's single gate stays where placement left it, 30 to 80 um from
-       its flops and up to 53 um from its SRAM clock pin, so the SRAM clock
-       pins arrive last with 83 to 117 ps of slew at the typical corner.
+     - The single gate of a bank stays where placement left it, 30 to 80 um
+       from its flops and up to 53 um from its SRAM clock pin. The SRAM
+       clock pins therefore arrive last, with 83 to 117 ps of slew at the
+       typical corner.
      - serious
-     - The SRAM pin's stand-in sits at the pin rather than at the macro's
-       centre, and each bank gate is split into a clone at its SRAM pin and
-       one at each group of its flops.
-     - clock stage on the placement of run 13: the banks spread 39 ps
-       (111 ps before), latest 398 ps; sign-off clock slew on the 16 SRAM
-       clock pins (open)
+     - The stand-in for the SRAM pin sits at the pin rather than at the
+       centre of the macro, and each bank gate is split into a clone at its
+       SRAM pin and one at each group of its flops.
+     - clock stage on the placement of run 13, where the banks spread 39 ps
+       (111 ps before) with the latest at 398 ps. In run 15, routed, the
+       banks spread 49.7 ps with the latest at 406.5 ps, and the sign-off
+       clock slew check passes.
    * - V4
      - The check counted a clone set as one gate only while every clone
        sat on one enable net, but repair splits that net into buffered
@@ -337,28 +351,31 @@ or run that covers it. Bench runs are named by their ``+test`` argument.
      - ``make check-clocks`` on the clock-stage database
    * - V5
      - The worst regional enable starts at the core reset's retiming flop
-       and passes the gate override logic and two long buffers; its gate
+       and passes the gate override logic and two long buffers. Its gate
        sees the clock only about 27 ps ahead of the launching register.
      - moderate
      - The override is part of the specified enable (an OR with one
-       register). The enable slack is measured at each stage; routed figures
+       register). The enable slack is measured at each stage. Routed figures
        are open.
-     - setup at the clone enables in the next routed run
+     - run 15: the worst setup path after the ECO starts at the retiming
+       flop of the core reset (-13.5 ps, into a lane group B1 former). The
+       regional enables are in the timing tables.
    * - V6
-     - The specification's clock section still described the hub and its
-       190, 35 and 100 ps budget, and the wide trunk rule of the plan was
+     - The clock section of the specification still described the hub and
+       its 190, 35 and 100 ps budget, and the planned wide trunk rule was
        dropped without a trial.
      - moderate
-     - The specification's clock section is rewritten for the built
+     - The clock section of the specification is rewritten for the built
        structure. The wide rule on the trunk and H-tree is open.
-     - this table; a layer report of the routed trunk (open)
+     - this table and a layer report of the routed trunk (open)
    * - V7
      - No latency budget per region and no as-built table.
      - moderate
-     - The trunk plan carries an as-built table per region from run 13.
+     - The trunk plan carries an as-built table per region from the routed
+       layout of run 15.
      - trunk plan, as built
    * - V8
-     - The check's wrong-gate walk skipped the banks, and a region that
+     - The wrong-gate walk of the check skipped the banks, and a region that
        matched no pin passed silently.
      - minor
      - The walk covers the bank gates, and an empty region fails. The

@@ -1,11 +1,13 @@
 Anatase-LTC integration notes
 =============================
 
-These notes are for the chip team that places ``anatase_ltc`` twice, one
-copy for each x8 half of an x16 capture. The ports and registers are in the
-*Anatase-LTC interface* document. ``make views`` builds the hand-off views
-from the final database into ``build/flow/views`` (see Views below). The
-design is not signed off: see What is not signed off at the end.
+``anatase_ltc`` records and checks PCIe Gen5 x8 link training. It is one
+flat ASAP7 block, and you place it twice, one copy for each x8 half of an
+x16 capture. You receive the hand-off views listed under Views, which
+``make views`` builds from the final database into ``build/flow/views``.
+The ports and registers are described in the *Anatase-LTC interface*
+document. The design is not signed off, and the open items are listed under
+What is not signed off.
 
 Clocks and resets
 -----------------
@@ -35,21 +37,22 @@ Clocks and resets
      - ``apb_presetn``
 
 The four clocks are asynchronous to each other, and the block synchronizes
-every crossing itself. Each reset may be asserted at any time and released
-asynchronously; the block holds it internally until the fourth rising edge
-of its own clock after release. Keep ``scan_en`` and ``scan_mode`` at 0 in
-functional operation.
+all crossings internally. You can assert each reset at any time and release
+it asynchronously. The block holds the reset internally until the fourth
+rising edge of its clock after release. Keep ``scan_en`` and ``scan_mode``
+at 0 in functional operation.
 
-During scan shift (``scan_en`` and ``scan_mode`` at 1, every clock at
-10 ns) the tester must hold all four reset pins high. With ``scan_mode`` at
-1 a reset pin reaches the logic directly, and the shift constraints were
-built with the pins constant, so a reset that moves during shift is not
+During scan shift (``scan_en`` and ``scan_mode`` at 1, all clocks at
+10 ns), the tester must hold all four reset pins high. With ``scan_mode`` at
+1, a reset pin reaches the logic directly. The shift constraints were built
+with the reset pins constant, so a reset that moves during shift is not
 timed.
 
 Port budgets
 ------------
 
-The budgets the block was built to are in ``constraints/func.sdc``, in ps.
+The block was built to the port budgets below, which are given in ps in
+``constraints/func.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -73,21 +76,23 @@ The budgets the block was built to are in ``constraints/func.sdc``, in ps.
 Bring-up
 --------
 
-After reset both directions are disarmed. You write the rule table (slots
-0 to 31 at ``RULE_ENGINES`` 8), the equalization limits, ``CROSS_K`` and
-``TIMEOUT`` while disarmed, then set the arm bits in ``CONTROL``. To read
-the history, clear the arm bit of the direction, wait until its lane group
-bits in ``STATUS`` read 0, and read each bank from the oldest entry given
-by its ``HIST_POINTER`` register, word 0 first.
+After reset, both directions are disarmed. While they are disarmed, write
+the rule table (slots 0 to 31 at ``RULE_ENGINES`` 8), the equalization
+limits, ``CROSS_K`` and ``TIMEOUT``. Then set the arm bits in ``CONTROL``.
+
+To read the history, clear the arm bit of the direction and wait until its
+lane group bits in ``STATUS`` read 0. Then read each bank from the oldest
+entry given by its ``HIST_POINTER`` register, word 0 first.
 
 Floorplan and power
 -------------------
 
 The block is a 293.652 x 196.02 um core in a 297.972 x 200.34 um die,
 sized for 53% utilization of the synthesized instances (63.3% of the core
-once the tree, repair and hold cells are placed). Signals use M2 to M7.
+once the clock tree, repair and hold cells are placed). Signals use M2 to
+M7.
 
-The abstract has 773 pins, every signal pin on an edge:
+The abstract has 773 pins. All signal pins are on the edges, as follows.
 
 .. list-table::
    :header-rows: 1
@@ -109,14 +114,16 @@ The abstract has 773 pins, every signal pin on an edge:
      - M7
      - ``VDD`` and ``VSS``, 28 vertical straps each
 
-The abstract blocks M1 to M7 over the block (all but a 0.72 um strip on
-the west edge, which has no pins), so the chip routes across it on M8 and
-M9 only. The supply pins are the M7 straps, which the chip's M8 straps
-must cross. The static drop limit of 3% per rail applies to the block
-alone, so a chip budget must leave that share to it. Fed over its own M7
-straps, the block drops 1.47% on ``VDD`` and 1.40% on ``VSS`` (sign-off
-run 15, at 0.7 V). The figure rests on the SRAM models' power, so it is an
-estimate.
+The abstract blocks M1 to M7 over the whole block except a 0.72 um strip
+on the west edge, which has no pins. Your chip routing can cross the block
+on M8 and M9 only. The supply pins are the M7 straps, and your M8 straps
+must cross them.
+
+The static drop limit of 3% per rail applies to the block alone, and your
+chip budget must leave that share to the block. Fed over its M7 straps,
+the block drops 1.47% on ``VDD`` and 1.40% on ``VSS`` (sign-off run 15, at
+0.7 V). These figures are estimates because they rest on the power of the
+SRAM models.
 
 Views
 -----
@@ -129,9 +136,9 @@ Views
    * - ``anatase_ltc.lef``
      - abstract: pins on their layers and edges, obstructions on M1 to M7
    * - ``anatase_ltc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model of each corner, each written in a session with that
-       corner alone, from the functional constraints without the port
-       driving cell and output load
+     - timing model of each corner, each written with only that corner
+       loaded, from the functional constraints without the port driving
+       cell and output load
    * - ``anatase_ltc_slow.spef`` and the others
      - the flow's own extraction at each corner
    * - ``anatase_ltc.v``
@@ -139,21 +146,21 @@ Views
    * - ``anatase_ltc_func.sdc``, ``anatase_ltc_shift.sdc``
      - constraints of each mode, written from the extracted layout
 
-The timing models carry no derate and no clock uncertainty, so you apply
-your own on-chip variation to the block instance. Each output has one late
-clock-to-output arc, which is optimistic for hold at the top: time hold
-across the boundary flat, or leave the block's own hold margin. The
-figures rest on the typical-only SRAM models and are estimates.
+The timing models carry no derate and no clock uncertainty. Apply your
+on-chip variation to the block instance. Each output has one late
+clock-to-output arc, which is optimistic for hold at the top level. Time
+hold across the boundary flat, or leave the block's own hold margin. The
+model figures rest on the typical-only SRAM models and are estimates.
 ``make check-views`` compares each model with flat timing of the block at
 the same corner and checks every pin against its planned edge and layer.
 
 What is not signed off
 ----------------------
 
-Sign-off run 15 judged the final layout in both modes at the slow,
-typical and fast corners. Every check passed apart from the items below,
-so the block is not signed off. Treat them as known limits when you
-integrate it.
+Sign-off run 15 checked the final layout in both modes at the slow,
+typical and fast corners. All checks passed except the items below, which
+keep the block from being signed off. Treat them as known limits when you
+integrate the block.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +170,7 @@ integrate it.
      - Cause
    * - setup, func, slow corner
      - -13.5 ps on 6 of 66,636 endpoints
-     - the post-route ECO's changed nets lost 15.2 ps once routed
+     - nets changed by the post-route ECO lost 15.2 ps once routed
    * - pin slew
      - up to 606.4 ps against 320 on 107 to 157 ``SE`` pins
      - scan enable nets of about 120 loads, with more routed RC than
@@ -176,8 +183,8 @@ integrate it.
      - spread of leaf loads and routed wire in the rule region and lane
        groups B0 and B1
 
-The slew misses sit on the scan enable, which is static in functional
-operation. The clock misses are already counted in the block's slack,
-since sign-off times the propagated clock. Hold meets at every corner in both modes. Timing by
-mode and corner is in the *Anatase-LTC timing by mode and corner*
-document.
+The slew misses are on the scan enable, which is static in functional
+operation. The clock misses are already counted in the slack of the block,
+because sign-off times the propagated clock. Hold is met at all corners in
+both modes. Timing by mode and corner is given in the *Anatase-LTC timing
+by mode and corner* document.

@@ -1,9 +1,11 @@
 Anatase-LTC interface
 =====================
 
-This document specifies what is seen at the ports and registers of
-``anatase_ltc``, fully enough to verify the block from it. The function
-behind them is described in the *Anatase-LTC specification*.
+``anatase_ltc`` takes the lane words of both link directions (A and B) from
+the PHY, streams rule violation events to the trigger logic and is
+configured and read over APB. Its ports and registers are given here fully
+enough for you to verify the block from them. The function behind them is
+described in the *Anatase-LTC specification*.
 
 Ports
 -----
@@ -55,18 +57,18 @@ Ports
      - in
      - 8
      - ``rxa_clk``
-     - bit *i*: the word of lane *i* starts a block
+     - bit *i* is set when the word of lane *i* starts a block
    * - ``rxa_sync_header``
      - in
      - 16
      - ``rxa_clk``
-     - bits 2 *i* + 1 to 2 *i*: sync header of lane *i*, read with
+     - bits 2 *i* + 1 to 2 *i* hold the sync header of lane *i*, read with
        ``block_start``
    * - ``rxa_valid``
      - in
      - 8
      - ``rxa_clk``
-     - bit *i*: lane *i* offers a word
+     - bit *i* is set when lane *i* offers a word
    * - ``rxb_data``, ``rxb_block_start``, ``rxb_sync_header``, ``rxb_valid``
      - in
      - as A
@@ -96,7 +98,7 @@ Ports
      - in
      - 16
      - ``apb_clk``
-     - byte address; bits 1 to 0 are ignored
+     - byte address, with bits 1 to 0 ignored
    * - ``apb_pwdata``
      - in
      - 32
@@ -120,7 +122,7 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 17
-     - each chain's own clock
+     - the clock of each chain
      - scan chains (chains 0 to 11 ``core_clk``, 12 and 13 ``rxa_clk``, 14
        and 15 ``rxb_clk``, 16 ``apb_clk``)
 
@@ -136,11 +138,12 @@ are ignored. A block is four words (two to six for SKP), the first with
 Event stream
 ~~~~~~~~~~~~
 
-The stream is valid/ready. An event is transferred at a rising edge of
-``core_clk`` where ``evt_valid`` and ``evt_ready`` are both 1. Once
-``evt_valid`` rises, ``evt_valid`` and ``evt_data`` hold until the transfer.
-``evt_ready`` may change at any time and the block does not wait for it
-before raising ``evt_valid``. While the core is in reset ``evt_valid`` is 0.
+The event stream uses a valid/ready handshake. An event is transferred at
+a rising edge of ``core_clk`` where ``evt_valid`` and ``evt_ready`` are
+both 1. Once ``evt_valid`` rises, ``evt_valid`` and ``evt_data`` hold until
+the transfer. You may change ``evt_ready`` at any time, and the block does
+not wait for it before raising ``evt_valid``. While the core is in reset,
+``evt_valid`` is 0.
 
 APB
 ~~~
@@ -149,21 +152,23 @@ The APB interface follows the AMBA APB protocol with wait states. A
 transfer completes in the access phase in which ``apb_pready`` is 1, and
 takes at least four ``apb_clk`` cycles, because each access crosses into
 the core clock and back. ``apb_pslverr`` is 1 with ``apb_pready`` when the
-transfer is refused:
+transfer is refused, which happens in these cases:
 
-* the address is not mapped, or is a write to a read-only register;
-* a rule descriptor is written while either direction is armed, flushing or
+* The address is not mapped, or the transfer is a write to a read-only
+  register.
+* A rule descriptor is written while either direction is armed, flushing or
   closing.
 
-A refused write changes nothing. A refused read returns 0. While the core is
-in reset, a transfer waits with ``apb_pready`` 0 and is carried out once the
-core has left reset, so the first transfer after a core reset completes
-normally. While the APB domain is in reset ``apb_pready`` is 0.
+A refused write changes nothing. A refused read returns 0. A transfer that
+you start while the core is in reset waits with ``apb_pready`` 0 and is
+carried out once the core has left reset. The first transfer after a core
+reset therefore completes normally. While the APB domain is in reset,
+``apb_pready`` is 0.
 
 Registers
 ---------
 
-Addresses are byte addresses. Every register is 32 bits, and bits not
+Addresses are byte addresses. All registers are 32 bits wide, and bits not
 listed read 0 and ignore writes. Read-only registers refuse writes.
 
 .. list-table::
@@ -194,7 +199,7 @@ listed read 0 and ignore writes. Read-only registers refuse writes.
      - ``CROSS_K``
      - RW
      - 4
-     - bits 3 to 0 ``K``; 0 is taken as 1
+     - bits 3 to 0 ``K``, where 0 is taken as 1
    * - ``0x0010``
      - ``EQ_LIMITS_A``
      - RW
@@ -209,23 +214,23 @@ listed read 0 and ignore writes. Read-only registers refuse writes.
      - ``TIMEOUT``
      - RW
      - 0
-     - bits 23 to 0: timeout in units of 256 core cycles; 0 disables
+     - bits 23 to 0 timeout in units of 256 core cycles, where 0 disables
    * - ``0x0020``
      - ``SET_DROPS``
      - RO
      - 0
-     - bits 15 to 0 direction A, bits 31 to 16 direction B: sets dropped
-       at a full rule lane queue, saturating
+     - sets dropped at a full rule lane queue, saturating, with direction A
+       in bits 15 to 0 and direction B in bits 31 to 16
    * - ``0x0024``
      - ``DETAIL_DROPS``
      - RO
      - 0
-     - bits 15 to 0: detail events dropped, saturating
+     - bits 15 to 0 detail events dropped, saturating
    * - ``0x0030`` to ``0x003C``
      - ``OVERFLOW0`` to ``OVERFLOW3``
      - RO
      - 0
-     - words lost at a full receive FIFO, eight bits a lane, saturating:
+     - words lost at a full receive FIFO, eight bits a lane, saturating.
        ``OVERFLOW0`` holds A lanes 0 to 3 (lane 0 in bits 7 to 0),
        ``OVERFLOW1`` A lanes 4 to 7, ``OVERFLOW2`` B lanes 0 to 3,
        ``OVERFLOW3`` B lanes 4 to 7
@@ -233,7 +238,8 @@ listed read 0 and ignore writes. Read-only registers refuse writes.
      - ``HIST_POINTER0`` to ``HIST_POINTER7``
      - RO
      - 0
-     - bank *b*: bits 7 to 0 next entry to write, bit 8 the bank has wrapped
+     - for bank *b*, bits 7 to 0 next entry to write, bit 8 the bank has
+       wrapped
    * - ``0x0400`` + 8 *s*
      - ``RULE_WORD0`` of slot *s*
      - RW
@@ -249,16 +255,16 @@ listed read 0 and ignore writes. Read-only registers refuse writes.
      - ``HISTORY``
      - RO
      - kept
-     - word *w* (0 to 3) of entry *e* (0 to 255) of bank *b* (0 to 7);
-       word *w* holds record bits 32 *w* + 31 to 32 *w*
+     - word *w* (0 to 3) of entry *e* (0 to 255) of bank *b* (0 to 7),
+       holding record bits 32 *w* + 31 to 32 *w*
 
 Rule slots run from 0 to ``4 * RULE_ENGINES`` - 1. An access to a slot
 beyond them is not mapped. Bank *b* is ``4d + p`` for lanes ``2p`` and
 ``2p + 1`` of direction *d* (A is 0).
 
 Counters (``SET_DROPS``, ``DETAIL_DROPS``, ``OVERFLOW``) are cleared only by
-a reset: the core reset for the first two, the receive domain's reset for
-the overflow counters.
+a reset. The core reset clears the first two, and the receive domain reset
+clears the overflow counters.
 
 History reads
 ~~~~~~~~~~~~~
@@ -266,17 +272,17 @@ History reads
 A read of word 0 of a history entry reads the whole record from the bank
 into a holding register and returns its bits 31 to 0. A read of word 1, 2
 or 3 returns that part of the holding register, whatever its address names
-for bank and entry. So you read a record as word 0 and then words 1 to 3,
-and get one record even when the bank writes the entry between the reads.
-An entry that has not been written since the SRAM was powered up returns
-whatever the SRAM holds. The oldest valid entry of a bank is the entry at
-its pointer once it has wrapped, else entry 0.
+for bank and entry. To read a record, you read word 0 and then words 1
+to 3. You then get one record even when the bank writes the entry between
+the reads. An entry that has not been written since the SRAM was powered up
+returns whatever the SRAM holds. Once a bank has wrapped, its oldest valid
+entry is the entry at its pointer. Before that, it is entry 0.
 
 Events
 ------
 
-Bits 63 to 62 give the kind: ``10`` for a summary event, ``01`` for a detail
-event.
+Bits 63 to 62 give the kind of event, ``10`` for a summary event and ``01``
+for a detail event.
 
 .. list-table:: Summary event
    :header-rows: 1
@@ -332,12 +338,13 @@ Rule codes 0 to 63 are rule slots. Code 64 is link number disagreement
 across the lanes of a direction, 65 lane number order, 66 link number
 disagreement between the directions, and 67 an LTSSM timeout. Codes 64 to
 67 appear only in summary events and count one check each. The timestamp is
-the core timestamp counter described in the specification: the latency of
-an event is the counter value in the first cycle in which ``evt_valid``
-presents it, minus its timestamp.
+a value of the core timestamp counter described in the *Anatase-LTC
+specification*, Clocks, resets and modes. The latency of an event is the
+counter value in the first cycle in which ``evt_valid`` presents it, minus
+its timestamp.
 
-Where requests meet
--------------------
+Conflicts and priorities
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -345,30 +352,31 @@ Where requests meet
    * - Case
      - Outcome
    * - APB history read and a record write to the same bank in one cycle
-     - the write goes first; the read waits for the next cycle without a
-       write, which comes within four cycles
+     - the write goes first, and the read waits for the next cycle without
+       a write, which comes within four cycles
    * - APB read of word 0 while the bank overwrites that entry
-     - the read returns the old record if it reads first, else the new one;
-       words 1 to 3 always match the word 0 read
+     - the read returns the old record if it reads first, else the new one,
+       and words 1 to 3 always match the word 0 read
    * - two records for one bank in one cycle
-     - the lower lane is written first, the other in the next free cycle;
-       neither is lost
+     - the lower lane is written first, the other in the next free cycle,
+       and neither is lost
    * - a descriptor write while a direction is armed (during a window)
-     - refused with ``apb_pslverr``; the table is unchanged
+     - refused with ``apb_pslverr``, and the table is unchanged
    * - a summary and a detail event ready in one cycle
      - the summary goes first
    * - summaries of both directions ready in one cycle
      - they take turns, starting with the direction that did not go last
    * - a new summary while the direction's pending summary waits
-     - merged into it, as described in the specification
+     - merged into it, as described in the *Anatase-LTC specification*,
+       Summary and detail events
    * - a set arriving while its rule lane queue is full
      - the set is dropped, counted in ``SET_DROPS`` and flagged in the next
-       event; its history record is still written
+       event, but its history record is still written
    * - a detail event whose holder is full, or with the queue full
      - dropped, counted in ``DETAIL_DROPS`` and flagged in the next event
    * - ``evt_ready`` low
-     - the presented event holds; new summaries merge; detail events fill
-       the queue and then drop
+     - the presented event holds, new summaries merge, and detail events
+       fill the queue and then drop
    * - arming while the direction still flushes or closes
      - takes effect at once
 
@@ -383,20 +391,21 @@ Resets
      - Event stream
      - APB
    * - ``core_rst_n``
-     - words discarded; both directions come up disarmed
-     - ``evt_valid`` 0; pending events and the queue are lost
-     - transfers wait until the core has left reset; every register
-       returns to its reset value
+     - words discarded, and both directions come up disarmed
+     - ``evt_valid`` 0, and pending events and the queue are lost
+     - transfers wait until the core has left reset, and all registers
+       return to their reset values
    * - ``rxa_rst_n`` or ``rxb_rst_n``
-     - that direction's words discarded; its partial blocks dropped; its
-       overflow counters cleared
+     - words of that direction discarded, its partial blocks dropped and
+       its overflow counters cleared
      - unaffected, apart from sets that are not received
      - unaffected
    * - ``apb_presetn``
      - unaffected
      - unaffected
-     - ``apb_pready`` 0 during reset; a core-side access already started
-       completes and its answer is discarded
+     - ``apb_pready`` 0 during reset, and a core-side access already
+       started completes with its answer discarded
 
-A reset lasts until the fourth rising edge of its domain's clock after its
-pin rises. From the next cycle on every port takes transfers again.
+After you release a reset pin, the reset lasts until the fourth rising edge
+of the clock of its domain. From the next cycle on, all ports take
+transfers again.

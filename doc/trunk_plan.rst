@@ -5,24 +5,23 @@ Anatase-LTC clock trunk plan
 every flop and SRAM clock pin within 350 ps at the slow corner, with at most
 80 ps between any two. Most of the 25,000 core flops sit in the north band
 (direction A lane groups), the east column (direction B lane groups) and the
-rule region in the middle, up to about 480 um of wire from the entry. This
-plan fixes the regions, their gates, the structure of the tree and the
-latency budget of each stage. The clock check (``make check-clocks``)
-measures insertion delay and skew for every clock and every region of this
-plan, at the slow and fast corners, and checks that the built tree has the
-plan's gates.
+rule region in the middle, up to about 480 um of wire from the entry.
+
+You run the clock check with ``make check-clocks``. It measures insertion
+delay and skew for every clock and every region at the slow and fast
+corners, and checks that the built tree has the planned gates.
 
 Regions and gates
 -----------------
 
-Every region keeps one regional gate, a kit ICG behind ``ltc_clock_gate``
-whose enable comes from one register. The gate of a lane group and of the
-rule region is built as a clone set: clones of the one gate that share its
-clock, its enable register and its test enable, each placed at its own
-cluster of sinks. A clone set counts as that one regional gate. A bank
-gate is split the same way into a clone at its SRAM clock pin and one at
-each group of its ten flops, because a single bank gate left its SRAM pin
-last, behind up to 53 um of wire and with over 80 ps of slew.
+Each region has one regional gate, a PDK ICG wrapped by ``ltc_clock_gate``
+whose enable comes from one register. The gates of the lane groups and of
+the rule region are built as clone sets. A clone set consists of copies of
+one gate that share its clock, enable register and test enable, each
+placed at a separate cluster of sinks, and it counts as that one regional
+gate. A bank gate is split the same way into a clone at its SRAM clock pin
+and one at each group of its ten flops, because a single bank gate left its
+SRAM pin last, behind up to 53 um of wire and with over 80 ps of slew.
 
 .. list-table::
    :header-rows: 1
@@ -52,24 +51,26 @@ last, behind up to 53 um of wire and with over 80 ps of slew.
      - none (local gates from synthesis only)
      - 2,600 flops and the eight queue SRAM clock pins
 
-The local gates that synthesis infers (456 of them) sit below the regional
-gates. Each is likewise split into clones of at most ten flops placed at
-their flops, so that a local gate is always the last cell above its flops.
+The local gates that synthesis infers (456 of them) are placed below the
+regional gates. Each is likewise split into clones of at most ten flops
+placed at their flops, so that a local gate is always the last cell above
+its flops.
 
-The receive clocks serve only the FIFO write sides in their own bands, and
-``apb_clk`` only the APB interface beside its pins. They get ordinary trees
-from their pins.
+The receive clocks serve only the FIFO write sides in their bands, and
+``apb_clk`` serves only the APB interface beside its pins. They use ordinary
+clock trees built from their pins.
 
-The tree before this plan
--------------------------
+Earlier tree
+------------
 
 The first tree (runs 09 to 11) ran a trunk of ``BUFx16f`` cells up the west
-edge and east to a hub at (146, 120), spurs from the hub to one regional
-gate at the centroid of each region, and the stock tree builder below each
-gate and each local gate. The table breaks down the latest sink of each
-region on the routed layout of run 11, at the slow corner on extracted
-wires with the constraints' derates. The arrivals are the ones before the
-balancing buffers that the first tree added below the leaves.
+edge and east to a hub at (146, 120). Spurs ran from the hub to one regional
+gate at the centroid of each region, and the stock tree builder was used
+below each gate and each local gate. The table breaks down the arrival at
+the latest sink of each region on the routed layout of run 11. Figures are
+at the slow corner on extracted wires with the derates of the constraints.
+The arrivals are taken before the balancing buffers that the first tree
+added below the leaves.
 
 .. list-table::
    :header-rows: 1
@@ -149,57 +150,61 @@ balancing buffers that the first tree added below the leaves.
 
 The pin to hub segment alone (four ``BUFx16f`` and a ``BUFx24`` hub with
 seven spurs and a 114 ps slew) took 193 ps of the 350. Each region then
-paid two fanout trees in series, one below its gate and one below each
-local gate, of three or four levels each, because the local gates stood
-near the middle of their region rather than at their flops. The banks,
+paid for two fanout trees of three or four levels each in series, one below
+its gate and one below each local gate. This was because the local gates
+stood near the middle of their region rather than at their flops. The banks,
 nearest the entry, were reached by running north to the hub and back.
 Balancing then delayed every early sink to the latest estimate (640 ps at
 placement) with 8,372 ``BUFx2`` cells.
 
-Choices
--------
+Design choices
+--------------
 
-* The local gates become the last level above their flops. A synthesized
-  gate drives up to 158 flops spread over its region. Split into clones of
-  at most ten flops within 16 um, each clone drives its flops with no tree
-  below it, which removes three or four levels from every gated path. Its
-  enable is then timed against a clock that arrives one gate delay ahead of
-  the flops, which also answers the setup misses on local gate enables.
-* Each regional gate becomes a clone set at clusters of at most eight
-  sinks within 24 um, local clones and flops. One gate at the centroid of
-  thousands of flops cannot drive them without three tree levels.
-* Every sink gets the same two levels above it: a regional gate and a
-  local gate. Where a level is missing (flops driven straight by a regional
-  gate, the bank flops, the ungated flops and SRAM pins of the event
-  region, and the event region as a whole, which has no regional gate), a
-  buffer of about the same delay stands in its place. The levels then match
-  by construction instead of by padding at the leaves.
-* The trunk runs from the pin to the centre of the core, a ``BUFx8`` at
-  the pin and then ``BUFx16f`` cells at most 90 um apart. An H-tree of
-  three four-way levels distributes the clock from the centre to 64 leaf
-  cells of 36.7 x 24.5 um. Every leaf is the same number of buffers and the
-  same wire length from the centre, so the regions match by construction.
-  A leaf buffer drives the first-level sinks of its cell, and a cell with
-  more than twelve has one leaf buffer in each half. The spurs that left the
-  corner for each region were tried first (run 13): their stage counts
-  matched, but the tap tree at each region's centre added three levels
-  again.
+* The local gates are the last level above their flops. A synthesized gate
+  drives up to 158 flops spread over its region. It is split into clones of
+  at most ten flops within 16 um, and each clone drives its flops with no
+  tree below it. This removes three or four levels from every gated path.
+  The clone enable is then timed against a clock that arrives one gate delay
+  ahead of the flops, which also fixes the setup misses on local gate
+  enables.
+* Each regional gate is a clone set placed at clusters of at most eight
+  sinks within 24 um. These sinks are local clones and flops. A single gate
+  at the centroid of thousands of flops cannot drive them without three
+  tree levels.
+* Each sink has the same two levels above it, a regional gate and a local
+  gate. Where a level is missing, a buffer of about the same delay stands in
+  its place. This applies to flops driven straight by a regional gate, the
+  bank flops, the ungated flops and SRAM pins of the event region, and the
+  event region as a whole, which has no regional gate. The levels then match
+  by construction instead of by padding at the leaves. When you change the
+  tree, keep both levels above every sink.
+* The trunk runs from the pin to the centre of the core. It starts with a
+  ``BUFx8`` at the pin, followed by ``BUFx16f`` cells at most 90 um apart.
+  An H-tree of three four-way levels distributes the clock from the centre
+  to 64 leaf cells of 36.7 x 24.5 um. Each leaf is the same number of
+  buffers and the same wire length from the centre, which makes the regions
+  match by construction. A leaf buffer drives the first-level sinks of its
+  cell, and a cell with more than twelve has one leaf buffer in each half.
+  Spurs from the corner to each region were tried first (run 13). Their
+  stage counts matched, but the tap tree at the centre of each region added
+  three levels again.
 * Clock cells are SLVT (``BUFx16f`` and ``BUFx24`` in the trunk and
   H-tree, ``ICGx5`` for regional clones, ``ICGx3`` for local clones,
-  ``BUFx2``, ``BUFx6f`` and ``BUFx16f`` as stand-ins). They are about 5% of
-  the cells, so the SLVT share stays well under 35%.
-* Trunk and H-tree nets route on M5 to M7. A double-width, double-spacing
-  rule on them was not adopted yet, because the placement estimate cannot
-  see it and the router's cost on this block is high.
-* The lane groups are not pulled inward. With the H-tree the latest sinks
+  ``BUFx2``, ``BUFx6f`` and ``BUFx16f`` as stand-ins). They make up about
+  5% of the cells, which keeps the SLVT share well under 35%.
+* Trunk and H-tree nets are routed on M5 to M7. A double-width,
+  double-spacing rule on them has not been adopted yet. The placement
+  estimate cannot see such a rule, and its routing cost on this block is
+  high.
+* The lane groups are not pulled inward. With the H-tree, the latest sinks
   are set by the depth of the tree rather than by the distance to the north
   and east edges.
 
 Latency budget
 --------------
 
-All figures are at the slow corner (SS, 0.63 V, 100 C), with the
-constraints' 5% derate.
+All figures are at the slow corner (SS, 0.63 V, 100 C), with the 5%
+derate from the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -220,15 +225,15 @@ constraints' 5% derate.
      - 350
 
 Skew comes from the spread of loads at the leaves and in the clone
-clusters. The budget is 40 ps within a region and 80 ps across the core.
-A regional enable register is clocked through the same structure as the
-flops it gates, so its gate sees the clock about two gate delays (80 ps)
-ahead of the flops that launch the enable.
+clusters. The skew budget is 40 ps within a region and 80 ps across the
+core. A regional enable register is clocked through the same structure as
+the flops it gates. As a result, its gate sees the clock about two gate
+delays (80 ps) ahead of the flops that launch the enable.
 
 As built
 --------
 
-The routed layout of run 15 carries this structure: 4,805 local clones
+The routed layout of run 15 contains this structure: 4,805 local clones
 from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
 87 leaves, and the regional gates below as clone sets.
 
@@ -257,8 +262,9 @@ from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
      - ``u_bank_*/u_clock_gate/u_cell``
      - 2 (one at the SRAM clock pin, one at the flops)
 
-``make check-clocks`` on the final database finds every gate of the plan,
-each clone fed from the trunk or H-tree, and prints for the rule region:
+When you run ``make check-clocks`` on the final database, it finds every
+planned gate and each clone fed from the trunk or H-tree. For the rule
+region, you will see:
 
 ::
 
@@ -269,9 +275,10 @@ each clone fed from the trunk or H-tree, and prints for the rule region:
 The 61 core_clk flops outside the gates are the enable registers, which run
 on the ungated clock. SLVT cells are 21.2% of the block.
 
-The table gives insertion delay and skew on the routed wires, from the
-flow's extraction at each corner with the constraints' derates, as the
-midpoint of early and late arrival at every flop and SRAM clock pin.
+The table gives insertion delay and skew on the routed wires. The values
+come from the flow extraction at each corner with the derates of the
+constraints, taken as the midpoint of early and late arrival at every flop
+and SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -356,10 +363,10 @@ midpoint of early and late arrival at every flop and SRAM clock pin.
 
 Against the budget, the core clock misses the 350 ps insertion limit by
 85 ps at the slow corner, the 80 ps skew limit by 23 ps and the 40 ps
-region budget in every region. On placement estimates (run 13) the trunk
-took 166 ps instead of 110 and the H-tree about 170 instead of 110, since
-each buffer stage takes 30 to 40 ps at the slow corner and the first
-H-tree level of 122 um needs two hops. The gate levels met their budgets
-(about 42 and 37 ps). The routed wires move the latest sinks later and
-widen every region's spread, most in the rule region and lane groups B0
-and B1. The receive clocks meet their limits.
+region budget in every region. On placement estimates (run 13), the trunk
+took 166 ps instead of 110 and the H-tree about 170 instead of 110. Each
+buffer stage takes 30 to 40 ps at the slow corner, and the first H-tree
+level of 122 um needs two hops. The gate levels met their budgets (about
+42 and 37 ps). The routed wires move the latest sinks later and widen the
+spread in every region, most in the rule region and in lane groups B0 and
+B1. The receive clocks meet their limits.

@@ -1,8 +1,7 @@
 # Layout picture from placement boxes
-#
-# Run as: klayout -zz -r scripts/layout_picture.py -rd boxes=FILE -rd out=FILE.png
 import pya
 
+# Take the box file and the picture from the command line
 boxes_file = globals().get("boxes")
 out_file = globals().get("out")
 if not boxes_file or not out_file:

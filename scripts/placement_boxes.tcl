@@ -1,4 +1,5 @@
 # Placement boxes for the layout picture
+
 read_db $::env(PICTURE_DATABASE)
 set block [ord::get_db_block]
 set out [open $::env(PICTURE_BOXES) w]
