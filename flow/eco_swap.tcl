@@ -40,15 +40,31 @@ foreach inst [get_cells -quiet -filter "ref_name =~ HB*"] {
     set_dont_touch $inst
 }
 
-# Swap threshold flavours on the failing paths, and nothing else. A swap
+# Count the routed signal nets
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Choose threshold swaps on the failing paths, and nothing else. A swap
 # marks the cell's nets for the global router, which stops the session
-# (signal 11) unless its incremental mode is open.
+# (signal 11) unless its incremental mode is open, and in that mode the
+# router deletes the detailed wires of the marked nets (11 open nets after
+# 6 swaps in run 16). The swaps found here are therefore applied to the ECO
+# database in a session of its own, below.
 est::set_parasitics_src placement
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering \
     -skip_buffer_removal -skip_last_gasp -repair_tns 100 -max_iterations 200
-global_route -end_incremental
 report_swap after
 
 # Stop on any change but a threshold swap in place
@@ -81,6 +97,34 @@ foreach inst [$block getInsts] {
 if {[dict size $original] != [llength [$block getInsts]]} {
     error "swap: repair removed cells"
 }
-puts [format "swap: %d cells swapped, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-write_db $build/5_4_swap.odb
+# Apply the swaps to the ECO database without the router, and keep its wires
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $original $name] 0]} {
+        lappend swaps $name $master
+    }
+}
+set script $build/5_4_swap_apply.tcl
+set channel [open $script w]
+puts $channel [join [list \
+    [list read_db $stage_input] \
+    {set block [ord::get_db_block]} \
+    [list proc unrouted_nets {block} [info body unrouted_nets]] \
+    {set unrouted_before [unrouted_nets $block]} \
+    [list foreach {name master} $swaps {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "swap: $name could not take $master"
+        }
+    }] \
+    {set unrouted_after [unrouted_nets $block]} \
+    {if {$unrouted_after != $unrouted_before} {error "swap: signal nets without wires went from $unrouted_before to $unrouted_after"}} \
+    [list set swap_count [expr {[llength $swaps] / 2}]] \
+    {puts "swap: $swap_count swaps applied, $unrouted_after signal nets without wires, as before"} \
+    [list write_db $build/5_4_swap.odb]] \n]
+close $channel
+puts [format "swap: %d cells swapped, SLVT %d of %d cells (%.1f%%)" $swapped $slvt $cells [expr {100.0 * $slvt / $cells}]]
+exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr

@@ -1,6 +1,11 @@
 include = "signoff/anatase_ltc.limits.toml"
 design = "design.json"
 
+# Double every time-out. The longest bench run on the final netlist (the
+# saturation run with run_exact) passed within 20 minutes in run 15 and ran
+# past them in run 16 on a fully loaded machine.
+patience = 2
+
 [vars]
 final = "6_final"
 
