@@ -157,34 +157,37 @@ the same corner and checks every pin against its planned edge and layer.
 What is not signed off
 ----------------------
 
-Sign-off run 15 checked the final layout in both modes at the slow,
-typical and fast corners. All checks passed except the items below, which
-keep the block from being signed off. Treat them as known limits when you
-integrate the block.
+Sign-off run 16, a clean-checkout ``make signoff``, checked the final
+layout in both modes at the slow, typical and fast corners. The items
+below keep the block from being signed off. Treat them as known limits
+when you integrate the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 15)
+     - Figure (run 16)
      - Cause
-   * - setup, func, slow corner
-     - -13.5 ps on 6 of 66,636 endpoints
-     - nets changed by the post-route ECO lost 15.2 ps once routed
+   * - LVS and parasitics
+     - 11 nets open in the GDS
+     - the swap stage deleted the wires of the nets of the 6 cells it
+       swapped; fixed in the flow, not yet rerun through sign-off
    * - pin slew
-     - up to 606.4 ps against 320 on 107 to 157 ``SE`` pins
-     - scan enable nets of about 120 loads, with more routed RC than
+     - up to 539.4 ps against 320 on 83 to 99 ``SE`` pins
+     - scan enable nets of 80 to 123 loads, with more routed RC than
        repair estimates
    * - core_clk insertion delay
-     - 435.2 ps against 350 at the slow corner
+     - 434.5 ps against 350 at the slow corner
      - eight buffer stages and two gate levels on every path
    * - core_clk skew
-     - 102.8 ps against 80 at the slow corner
+     - 101.8 ps against 80 at the slow corner
      - spread of leaf loads and routed wire in the rule region and lane
        groups B0 and B1
 
+Do not use the GDS of run 16 for tape-out, because of the open nets.
+
 The slew misses are on the scan enable, which is static in functional
 operation. The clock misses are already counted in the slack of the block,
-because sign-off times the propagated clock. Hold is met at all corners in
-both modes. Timing by mode and corner is given in the *Anatase-LTC timing
-by mode and corner* document.
+because sign-off times the propagated clock. Setup and hold are met at
+all corners in both modes. Timing by mode and corner is given in the
+*Anatase-LTC timing by mode and corner* document.

@@ -233,7 +233,7 @@ delays (80 ps) ahead of the flops that launch the enable.
 As built
 --------
 
-The routed layout of run 15 contains this structure: 4,805 local clones
+The routed layout of run 16 contains this structure: 4,805 local clones
 from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
 87 leaves, and the regional gates below as clone sets.
 
@@ -275,10 +275,10 @@ region, you will see:
 The 61 core_clk flops outside the gates are the enable registers, which run
 on the ungated clock. SLVT cells are 21.2% of the block.
 
-The table gives insertion delay and skew on the routed wires. The values
-come from the flow extraction at each corner with the derates of the
-constraints, taken as the midpoint of early and late arrival at every flop
-and SRAM clock pin.
+The table gives insertion delay and skew on the routed wires of run 16.
+The values come from the flow extraction at each corner with the derates
+of the constraints, taken as the midpoint of early and late arrival at
+every flop and SRAM clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -292,77 +292,77 @@ and SRAM clock pin.
      - Skew, fast (ps)
    * - lane group A0
      - 375.1
-     - 398.5
-     - 66.2
-     - 264.0
-     - 285.9
-     - 49.2
+     - 400.3
+     - 67.6
+     - 263.9
+     - 287.4
+     - 50.5
    * - lane group A1
-     - 378.9
-     - 402.7
-     - 65.0
-     - 268.4
-     - 288.4
-     - 45.7
+     - 379.3
+     - 403.1
+     - 64.9
+     - 268.7
+     - 288.7
+     - 45.6
    * - lane group B0
-     - 386.9
-     - 428.9
-     - 88.0
-     - 276.3
-     - 318.2
-     - 73.6
+     - 387.0
+     - 429.6
+     - 88.7
+     - 276.4
+     - 319.2
+     - 74.7
    * - lane group B1
-     - 387.8
-     - 426.3
-     - 80.8
-     - 275.2
-     - 309.3
-     - 61.4
+     - 388.1
+     - 426.5
+     - 80.9
+     - 275.4
+     - 309.2
+     - 60.5
    * - rule region
-     - 386.2
-     - 435.2
-     - 87.8
-     - 273.7
-     - 321.9
-     - 72.8
+     - 386.5
+     - 434.5
+     - 86.9
+     - 273.9
+     - 321.2
+     - 71.6
    * - history banks
-     - 377.4
-     - 406.5
-     - 49.7
-     - 271.8
-     - 297.8
-     - 42.3
+     - 378.4
+     - 406.7
+     - 48.6
+     - 272.9
+     - 298.0
+     - 41.5
    * - event region
-     - 381.5
-     - 410.7
-     - 58.8
-     - 273.0
-     - 302.2
-     - 47.7
+     - 382.3
+     - 409.4
+     - 56.6
+     - 273.8
+     - 301.0
+     - 45.7
    * - whole core
-     - 383.8
-     - 435.2
-     - 102.8
-     - 272.3
-     - 321.9
-     - 85.1
+     - 384.1
+     - 434.5
+     - 101.8
+     - 272.5
+     - 321.2
+     - 84.3
    * - ``rxa_clk``
-     - 174.7
-     - 187.7
-     - 30.4
-     - 118.5
-     - 128.9
-     - 22.1
+     - 175.2
+     - 188.7
+     - 31.5
+     - 118.9
+     - 129.9
+     - 23.1
    * - ``rxb_clk``
      - 183.5
-     - 206.9
-     - 44.9
-     - 126.1
-     - 149.1
-     - 36.5
+     - 205.5
+     - 43.5
+     - 126.0
+     - 147.4
+     - 34.9
 
 Against the budget, the core clock misses the 350 ps insertion limit by
-85 ps at the slow corner, the 80 ps skew limit by 23 ps and the 40 ps
+85 ps at the slow corner, the 80 ps skew limit by 22 ps and the 40 ps
 region budget in every region. On placement estimates (run 13), the trunk
 took 166 ps instead of 110 and the H-tree about 170 instead of 110. Each
 buffer stage takes 30 to 40 ps at the slow corner, and the first H-tree

@@ -163,15 +163,25 @@ the detailed router's count.
      - 0 (34.4%, 1,666,292 um)
      - 0 after pass 5 (67 min); 0 after the ECO's route
      - 148,660 cells placed
+   * - 16 release run, clean checkout
+     - 01c850a
+     - whole ``make signoff`` from an empty build: every stage, ECO, swap,
+       fill, GDS, sign-off run, own checks
+     - -0.4 at global route; -22.1 after the ECO, +5.2 after the swap
+       (extracted)
+     - -0.5 at global route; 0 after the swap
+     - +3.5 fast after the ECO and swap
+     - 0 (34.4%, 1,666,292 um)
+     - 0 after pass 7 (76 min); 0 after the ECO's route; sign-off: 11
+       nets left open by the swap stage
+     - 148,678 cells
 
 Stage times
 -----------
 
-Wall time of each stage at 6 threads (``NUM_CORES``), with detailed
-routing and the ECO at 12 (``ROUTE_CORES``) and sign-off at 6
-(``SIGNOFF_CORES``) unless noted. Synthesis to placement are from run 13,
-the clock stage to global route from run 14, and the later stages from
-run 15.
+Wall time of each stage in run 16, the whole ``make signoff`` from a clean
+checkout, at 6 threads (``NUM_CORES``), with detailed routing, the ECO and
+the swap at 12 (``ROUTE_CORES``) and sign-off at 14 (``SIGNOFF_CORES``).
 
 .. list-table::
    :header-rows: 1
@@ -179,29 +189,32 @@ run 15.
    * - Stage
      - Time
    * - synthesis
-     - about 12 min
+     - 1 min 15 s
    * - floorplan, grid, scan flops
-     - 1 min 43 s
+     - 1 min 57 s
    * - global placement and pins
-     - 5 min 54 s
+     - 6 min 53 s
    * - scan stitching
-     - 11 s
+     - 17 s
    * - repair and detailed placement
-     - 2 min 43 s
+     - 3 min 2 s
    * - clock stage (tree, then setup repair)
-     - about 7 min
+     - 6 min 28 s
    * - hold repair, shift session then functional session, three corners
-     - 2 min 2 s and 12 min 46 s
+     - 2 min 51 s and 14 min 13 s
    * - global route with two repair rounds and antennas
-     - 21 min 40 s
+     - 22 min 1 s
    * - detailed route
-     - 67 min, peak 47.7 GB, up to 14 GB in swap (run 14: 62 min; run 11:
-       2 h 57 min, 46.3 GB)
-   * - ECO (extraction, repair, two route attempts, extraction, reports)
-     - 79 min, peak 46.6 GB (run 14: 82 min)
-   * - threshold swap (trial on run 15's ECO database, 3 threads)
-     - 8 min 30 s
+     - 1 h 16 min 31 s, peak 47.7 GB, up to 17 GB in swap (run 15:
+       67 min)
+   * - ECO (extraction, repair, route, extraction, reports)
+     - 1 h 8 min 18 s, peak 46.6 GB (run 15: 79 min with two route
+       attempts)
+   * - threshold swap
+     - 6 min 39 s
    * - fill, final views and GDS
-     - about 4 min
-   * - full sign-off run (run 15, 12 cores)
-     - 2 h 19 min
+     - 50 s
+   * - synthesis to GDS
+     - 3 h 31 min 15 s
+   * - full sign-off run
+     - SIGNOFF_DURATION
