@@ -11,7 +11,7 @@ Before design work, a first review worked concrete cases through the
 block: ordinary operation, limits and errors, mode changes, and the
 budgets. A second review added cases S1 to S6. Cases C1 to C10 come from
 reading the first routed layouts and their sign-off runs (runs 09 to 12),
-and cases V1 onwards from a review of the revised clock plan.
+C11 from the clean-checkout run 16, and cases V1 onwards from a review of the revised clock plan.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,17 @@ and cases V1 onwards from a review of the revised clock plan.
        activity is not visible at the ports, so no bench check can catch
        them. They stay listed as survivors.
      - ``signoff --only mutants``: 27 of 30 caught, 19 of 20 control
+   * - C11
+     - The threshold swap stage chose its swaps with the global router's
+       incremental mode open, and the router deleted the detailed wires of
+       every net of a swapped cell. The final layout of run 16 had 11 open
+       nets.
+     - serious
+     - The swaps are applied to the ECO database in a session without the
+       router, and the stage stops if any signal net loses its wires.
+     - run 16 (sign-off ``lvs`` and ``parasitics`` fail); the fixed stage
+       on run 16's ECO database keeps every wire, and ``signoff --only
+       lvs`` passes on its GDS
    * - V1
      - The revised clock plan budgeted 110 ps each for the trunk and the
        H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,

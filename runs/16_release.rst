@@ -43,7 +43,8 @@ Stage times
      - 50 s
    * - synthesis to GDS
      - 3 h 31 min 15 s
-SIGNOFF_TIME_ROW
+   * - sign-off run (14 cores)
+     - 1 h 58 min
 
 Up to global route the figures repeat run 15: 0 overflow at 34.42% of the
 resources, 1,666,292 um of wire, setup -0.4 ps (TNS -0.5 ps) and hold
@@ -107,9 +108,17 @@ and met setup at the slow corner with 5.2 ps to spare, leaving SLVT at
 Sign-off
 --------
 
-``signoff run --record`` at 14 cores took SIGNOFF_DURATION and ended with
-``SIGNOFF_VERDICT_WORD``. Lock passed, since the run was made from a checkout
-beside the locked limits. SIGNOFF_PASSED_SENTENCE
+``signoff run --record`` at 14 cores took 1 h 58 min and ended with
+``SIGNOFF FAIL`` (22 checks passed). Lock passed, since the run was made from a checkout
+beside the locked limits. Design, bench, coverage (99.27% of lines,
+98.39% of branches), mutants (27 of 30, 19 of 20 control), equivalence,
+RTL match, structure, crossings, placement, macros, grid, DRC, corners,
+clocks, SDC, constraints, exceptions, power (71.1 mW), IR drop (1.48%
+``VDD``, 1.40% ``VSS``) and goals passed. Power and IR drop rest on the
+SRAM models and are estimates. Setup and hold are met at every corner in
+both modes: +5.2 ps setup at the slow corner and +2.5 ps hold at the fast
+corner in the functional mode. ``runs/signoff.csv`` holds this run's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +126,7 @@ beside the locked limits. SIGNOFF_PASSED_SENTENCE
    * - Check
      - Run 16
      - Cause
-   * - ``lvs``, ``parasitics``
+   * - ``routing``, ``lvs``, ``parasitics``
      - fail: 11 of 150,617 nets open, and the same 11 nets without
        parasitics at every corner
      - the swap stage's open incremental route deleted the detailed wires
@@ -136,7 +145,6 @@ beside the locked limits. SIGNOFF_PASSED_SENTENCE
      - open: slew on 83 to 99 ``SE`` pins, worst 539.4 ps at the fast
        corner (``u_registers/_4881__clone_1/SE``)
      - scan enable nets of 80 to 123 loads on one ``BUFx24``
-SIGNOFF_OTHER_ROWS
 
 The tool's lines for the new failures:
 
@@ -173,8 +181,12 @@ The sign-off configuration doubles every time-out (``patience = 2``) for
 the final netlist's longest bench run. The pending row for setup is
 removed, and the slew and clock rows give this run's figures.
 
-Not rerun after the fixes: the whole sign-off, so ``gatesim``,
-``parasitics`` and ``slack`` on the fixed layout stand unchecked.
+``signoff run --only parasitics,gatesim`` on the fixed layout, with the
+longer time-outs and with nothing else on the machine, passed gatesim 24
+of 24 items in 28 min. Its parasitics check had not ended when this record
+was written. Not rerun after the fixes: the whole sign-off, so
+``parasitics``, ``routing`` and ``slack`` on the fixed layout stand
+unchecked as a whole run.
 
 Own checks
 ----------

@@ -217,4 +217,4 @@ the swap at 12 (``ROUTE_CORES``) and sign-off at 14 (``SIGNOFF_CORES``).
    * - synthesis to GDS
      - 3 h 31 min 15 s
    * - full sign-off run
-     - SIGNOFF_DURATION
+     - 1 h 58 min (14 cores)

@@ -39,7 +39,13 @@ Release 1.0 is not yet marked. Its candidate, commit `01c850a`, ran
 `make signoff` from a clean checkout with `build/` empty (run 16,
 `runs/16_release.rst`). The run built every stage from synthesis to GDS,
 the post-route ECO and the threshold swap included, in 3 h 31 min, then
-ran `signoff run --record` and the own checks. SIGNOFF_VERDICT_PARAGRAPH
+ran `signoff run --record` and the own checks. The sign-off took 1 h 58 min at 14 cores
+and ended with `SIGNOFF FAIL` (22 checks passed). Routing, LVS and
+parasitics failed on 11 nets that the threshold swap stage left without
+wires, gatesim on one final-netlist run past its 20-minute time-out, and
+slack on the pending row for setup, which the run met. Electrical stayed
+open on the scan enable slew, and the clock check failed on insertion and
+skew.
 
 The design is not signed off. Each open item is listed under What is
 open, with its best figure and its cause. The failures of run 16 that the
@@ -69,19 +75,19 @@ from the testbench runs of that sign-off.
 | Receive clocks insertion, skew | 350 ps, 80 ps | 188.7 and 205.5 ps largest, 31.5 and 43.5 ps | `make check-clocks`, run 16 |
 | core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 16 |
 | SLVT cells | <= 35% | 21.2% | `make check-clocks`, run 16 |
-| Clock slew, clock checks | 60 ps | CLOCKS_RESULT | sign-off, run 16 |
+| Clock slew, clock checks | 60 ps | pass | sign-off, run 16 |
 | Pin slew | 320 ps | 539.4 ps on 83 to 99 clock gate `SE` pins (scan enable nets; fails) | sign-off, run 16 |
 | Global route overflow | 0 | 0 (34.4% of the resources) | run 16 |
-| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 after pass 7 in 76 min, peak 47.7 GB; 0 after the ECO's route; synthesis to GDS 3 h 31 min, sign-off SIGNOFF_DURATION | run 16 |
-| DRC | clean | pass | sign-off, run 16 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 after pass 7 in 76 min, peak 47.7 GB; 0 after the ECO's route; synthesis to GDS 3 h 31 min, sign-off 1 h 58 min | run 16 |
+| DRC | clean | pass (LVS below) | sign-off, run 16 |
 | LVS and parasitics | clean | fail: 11 nets left open by the swap stage (fixed after the run, `signoff run --only lvs` passes 7 of 7 items on the fixed GDS) | sign-off, run 16 |
 | Equivalence | pass | pass | sign-off, run 16 |
-| Gate-level bench | pass | 23 of 24: one final-netlist run past its 20-minute time-out | sign-off, run 16 |
+| Gate-level bench | pass | 23 of 24: one final-netlist run past its 20-minute time-out (24 of 24 on the fixed layout with `--only gatesim`) | sign-off, run 16 |
 | Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views within 0.85 ps of flat timing | own checks, run 16 |
-| Line and branch coverage | >= 90% | COVERAGE_RESULT | sign-off, run 16 |
+| Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | sign-off, run 16 |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 16 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
-| Static IR drop | <= 3% per rail | IR_RESULT | sign-off, run 16 |
+| Static IR drop | <= 3% per rail | 1.48% VDD, 1.40% VSS (estimate) | sign-off, run 16 |
 
 ## What is closed and open
 
@@ -119,7 +125,8 @@ Open:
 - One gate-level run on the final netlist (the saturation run with
   `run_exact`) gave no verdict within its 20-minute time-out on a fully
   loaded machine. It passed in run 15. The sign-off time-outs are now
-  doubled.
+  doubled, and `signoff run --only gatesim` passes 24 of 24 items on the
+  fixed layout's netlist.
 - Scan enable slew: 83 to 99 clock gate `SE` pins over 320 ps (539.4 ps
   worst). 574 scan enable nets carry 40 to 123 `SE` loads each on one
   `BUFx24`, routed mostly on M2 and M3 over 100 to 270 um, and repair
@@ -130,8 +137,8 @@ Open:
   were tried (runs 07, 11, 13); eight buffer stages of 30 to 40 ps each and
   two gate levels stand on every path.
 - The router's peak memory is 47.7 GB against the 38 GB aim, and a whole
-  `make signoff` takes about 5 h 45 min (synthesis to GDS 3 h 31 min,
-  sign-off SIGNOFF_DURATION), against the 5-hour aim.
+  `make signoff` takes about 5 h 30 min (synthesis to GDS 3 h 31 min,
+  sign-off 1 h 58 min), against the 5-hour aim.
 - Four mutants survive: a history bank's wake term stuck at 1, the rule
   region's work term stuck at 0, a queue macro's read clock inverted (a
   timing fault that a zero-delay simulation cannot see) and the former's
