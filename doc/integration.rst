@@ -121,7 +121,7 @@ must cross them.
 
 The static drop limit of 3% per rail applies to the block alone, and your
 chip budget must leave that share to the block. Fed over its M7 straps,
-the block drops 1.47% on ``VDD`` and 1.40% on ``VSS`` (sign-off run 15, at
+the block drops 1.48% on ``VDD`` and 1.40% on ``VSS`` (sign-off run 16, at
 0.7 V). These figures are estimates because they rest on the power of the
 SRAM models.
 
