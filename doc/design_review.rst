@@ -268,10 +268,14 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
      - ``buffer_ports`` runs on every input at placement. Slew and
        capacitance are repaired with a 20% margin at placement, after the
        tree and at global route, and on extracted wires in the ECO stage.
+       The clock stage gives each clock gate the test enable of its nearest
+       scan flop, since a clone kept its gate's scan enable net and so one
+       net reached the clones of a whole region.
      - run 15: sign-off passes the port buffers. Slew still fails on 107 to
-       157 clock gate ``SE`` pins (606.4 ps worst). They sit on scan enable
-       nets of about 120 loads, whose routed RC the placement estimate does
-       not show (open).
+       157 clock gate ``SE`` pins (606.4 ps worst); run 16 on 83 to 99
+       (539.4 ps). Run 18, to global route only: no scan enable net spans
+       more than 78.8 um (184.6 um before) or carries more than 42 gate
+       pins (123 before). The routed slew is open until a whole run.
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.

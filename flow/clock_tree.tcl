@@ -230,6 +230,117 @@ foreach sink [net_sinks $core_net] {
 }
 puts "clock_tree: [stand_in $core_net $sinks $regional_size $regional_span $regional_stand_in] buffers in place of a regional gate"
 
+# Take each clock gate's test enable from the scan enable net of the nearest
+# scan flop. A clone joined its gate's test enable net where the gate stood,
+# so that one net reached the clones of a whole region: 123 gate pins on one
+# buffer over 227 um of routed wire, 539 ps of slew against 320 at the
+# fast corner (run 16). Every scan enable net is a buffered copy of scan_en,
+# so the function is unchanged.
+set enable_bucket 10.0
+set enable_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend enable_flops "[expr {int($x / $enable_bucket)}] [expr {int($y / $enable_bucket)}]" [list $x $y $net]
+}
+proc nearest_enable {x y} {
+    global enable_flops enable_bucket
+    set column [expr {int($x / $enable_bucket)}]
+    set row [expr {int($y / $enable_bucket)}]
+    set best {}
+    set best_distance 1e9
+    for {set ring 0} {$ring <= 4} {incr ring} {
+        for {set c [expr {$column - $ring}]} {$c <= $column + $ring} {incr c} {
+            for {set r [expr {$row - $ring}]} {$r <= $row + $ring} {incr r} {
+                if {max(abs($c - $column), abs($r - $row)) != $ring || ![dict exists $enable_flops "$c $r"]} {
+                    continue
+                }
+                foreach flop [dict get $enable_flops "$c $r"] {
+                    lassign $flop fx fy net
+                    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                    if {$distance < $best_distance} {
+                        set best_distance $distance
+                        set best $net
+                    }
+                }
+            }
+        }
+        # A flop in a ring nearer than the next ring's inner edge is the nearest
+        if {$best ne "" && $best_distance <= $ring * $enable_bucket} {
+            break
+        }
+    }
+    return [list $best $best_distance]
+}
+set enable_moved 0
+set enable_left {}
+set enable_far 0
+set enable_distance 0.0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm SE]
+    if {[$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    lassign [nearest_enable [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] net distance
+    if {$net eq ""} {
+        incr enable_far
+        continue
+    }
+    if {$net ne [$iterm getNet]} {
+        dict set enable_left [[$iterm getNet] getId] [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        incr enable_moved
+    }
+    set enable_distance [expr {max($enable_distance, $distance)}]
+}
+# Remove the scan enable buffers left without a load, and the nets they drove
+set enable_removed 0
+set enable_nets [dict values $enable_left]
+while {[llength $enable_nets] > 0} {
+    set net [lindex $enable_nets 0]
+    set enable_nets [lrange $enable_nets 1 end]
+    set loads 0
+    set driver ""
+    foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+            set driver [$it getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr enable_removed
+    if {$input ne "NULL"} {
+        lappend enable_nets $input
+    }
+}
+puts "clock_tree: $enable_removed scan enable buffers left without a load removed"
+if {$enable_far > 0} {
+    error "clock_tree: $enable_far clock gates have no scan flop within [expr {4 * $enable_bucket}] um"
+}
+puts [format "clock_tree: %d clock gates take the test enable of their nearest scan flop, at most %.1f um away" \
+    $enable_moved $enable_distance]
+
 # Trunk and H-tree
 # The trunk carries the clock from the pin at the corner to the centre of the
 # core. From there an H-tree of four-way levels halves the core in both

@@ -175,6 +175,15 @@ the detailed router's count.
      - 0 after pass 7 (76 min); 0 after the ECO's route; sign-off: 11
        nets left open by the swap stage
      - 148,678 cells
+   * - 18 gate test enables from the nearest scan flop
+     - f3071f1 and the clock stage change
+     - clock stage, hold repair, global route, from run 16's placement
+     - -0.4 after the clock stage; 0.0 at global route
+     - 0.0 at global route
+     - 59 and 12,515 hold cells; -2.6 at global route
+     - 0 (33.7%, 1,632,709 um)
+     - not routed
+     - not counted
 
 Stage times
 -----------

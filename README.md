@@ -130,8 +130,13 @@ Open:
 - Scan enable slew: 83 to 99 clock gate `SE` pins over 320 ps (539.4 ps
   worst). 574 scan enable nets carry 40 to 123 `SE` loads each on one
   `BUFx24`, routed mostly on M2 and M3 over 100 to 270 um, and repair
-  judges them on placement estimates that meet the limit. The fix is to
-  bound their fanout and span where the clone gates are made.
+  judges them on placement estimates that meet the limit. The cause is
+  that each clone of a clock gate kept its gate's scan enable net, so
+  that one net reached the clones of a whole region. The clock stage now
+  gives each gate the scan enable net of its nearest scan flop. In run 18,
+  which stopped at global route, no scan enable net spans more than
+  78.8 um or carries more than 42 gate pins (184.6 um and 123 before);
+  no whole run has used it yet (`runs/18_test_enable_trial.rst`).
 - The core clock misses its insertion and skew limits on the routed
   layout (434.5 and 101.8 ps against 350 and 80). Four tree structures
   were tried (runs 07, 11, 13); eight buffer stages of 30 to 40 ps each and
