@@ -263,60 +263,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: nets changed $changed_nets, wires destroyed $destroyed"
-
-# Destroy the wires of the cells beside each new, resized or moved cell too.
-# Their pins keep their wires only if the router finds the same access
-# points next to the new cell; where it does not, it stops with DRT-1231,
-# one pin at a time. Run 17 lost two route attempts of 12 and 18 minutes to
-# two such scan enable pins.
-set dbu [$block getDefUnits]
-set neighbour_margin [expr {round(1.0 * $dbu)}]
-set neighbour_bucket [expr {round(5.0 * $dbu)}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
-        continue
-    }
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $neighbour_bucket}]} {$bx <= [$box xMax] / $neighbour_bucket} {incr bx} {
-        for {set by [expr {[$box yMin] / $neighbour_bucket}]} {$by <= [$box yMax] / $neighbour_bucket} {incr by} {
-            dict lappend buckets "$bx $by" $inst
-        }
-    }
-}
-set neighbours [dict create]
-dict for {name flag} $changed_insts {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $neighbour_margin}]
-    set x1 [expr {[$box xMax] + $neighbour_margin}]
-    set y0 [expr {[$box yMin] - $neighbour_margin}]
-    set y1 [expr {[$box yMax] + $neighbour_margin}]
-    for {set bx [expr {$x0 / $neighbour_bucket}]} {$bx <= $x1 / $neighbour_bucket} {incr bx} {
-        for {set by [expr {$y0 / $neighbour_bucket}]} {$by <= $y1 / $neighbour_bucket} {incr by} {
-            if {![dict exists $buckets "$bx $by"]} {
-                continue
-            }
-            foreach inst [dict get $buckets "$bx $by"] {
-                set other [$inst getBBox]
-                if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
-                    dict set neighbours [$inst getName] $inst
-                }
-            }
-        }
-    }
-}
-set neighbour_nets 0
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        incr neighbour_nets [destroy_wire $net]
-    }
-}
-unset buckets
-puts "eco: [dict size $neighbours] cells beside the changed ones, wires of $neighbour_nets more nets destroyed"
 progress "wire removal"
 
 global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
@@ -333,8 +279,7 @@ set end_iteration 29
 if {[info exists ::env(DRT_END_ITER)]} {
     set end_iteration $::env(DRT_END_ITER)
 }
-set attempts 5
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set route_log $build/5_3_eco_route_$attempt.log
     utl::teeFileBegin $route_log
     set failed [catch {detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
@@ -368,8 +313,8 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     if {[llength $nets] == 0} {
         error "eco: detailed_route failed ($message), and no DRT-1231 net was found in $route_log"
     }
-    if {$attempt == $attempts} {
-        error "eco: detailed_route failed ($message) in $attempts attempts"
+    if {$attempt == 3} {
+        error "eco: detailed_route failed ($message) in three attempts"
     }
     set cleared 0
     foreach net $nets {
