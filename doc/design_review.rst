@@ -294,7 +294,9 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
      - run 15: setup -17.7 to -13.5 ps, fast hold -22.4 to +1.1 ps and
        pins over the slew limit 215 to 161, with 0 violations after its
        route. The threshold swap stage that follows reaches -3.7 ps on the
-       same database without a new route.
+       same database without a new route. Run 16 routed in one attempt;
+       run 17's route stopped twice on ``DRT-1231`` at untouched scan
+       enable pins and then left 1,923 violations (open).
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block

@@ -175,6 +175,17 @@ the detailed router's count.
      - 0 after pass 7 (76 min); 0 after the ECO's route; sign-off: 11
        nets left open by the swap stage
      - 148,678 cells
+   * - 17 release run, clean checkout
+     - f3071f1
+     - whole ``make signoff`` from an empty build, stopped in the ECO
+     - 0.0 at global route; -21.8 routed (extracted), +10.9 repaired on
+       estimates
+     - 0.0 at global route
+     - 12,495 hold cells; -31.4 at global route; -32.9 fast routed
+     - 0 (1,661,402 um)
+     - 0 after pass 5 (64 min); the ECO's route stopped twice on
+       DRT-1231, then left 1,923
+     - 147,912 cells at global route
    * - 18 gate test enables from the nearest scan flop
      - f3071f1 and the clock stage change
      - clock stage, hold repair, global route, from run 16's placement
@@ -184,6 +195,15 @@ the detailed router's count.
      - 0 (33.7%, 1,632,709 um)
      - not routed
      - not counted
+   * - 19 ECO rerun, wires beside changed cells removed
+     - c3b1961
+     - ECO stage on run 17's routed database
+     - as run 17
+     - as run 17
+     - as run 17
+     - n/a
+     - stopped on DRT-1231 at run 17's two pins; stopped by hand
+     - 263 cells added, 11,560 more nets unrouted
 
 Stage times
 -----------

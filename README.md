@@ -35,23 +35,21 @@ the table of runs in `runs/index.rst`.
 
 ## Release 1.0
 
-Release 1.0 is not yet marked. Its candidate, commit `01c850a`, ran
-`make signoff` from a clean checkout with `build/` empty (run 16,
-`runs/16_release.rst`). The run built every stage from synthesis to GDS,
-the post-route ECO and the threshold swap included, in 3 h 31 min, then
-ran `signoff run --record` and the own checks. The sign-off took 1 h 58 min at 14 cores
-and ended with `SIGNOFF FAIL` (22 checks passed). Routing, LVS and
-parasitics failed on 11 nets that the threshold swap stage left without
-wires, gatesim on one final-netlist run past its 20-minute time-out, and
-slack on the pending row for setup, which the run met. Electrical stayed
-open on the scan enable slew, and the clock check failed on insertion and
-skew.
+Release 1.0 is not yet marked. Its first candidate, commit `01c850a`,
+ran `make signoff` from a clean checkout (run 16, `runs/16_release.rst`)
+and ended with `SIGNOFF FAIL` on faults that later commits fixed. The
+second, commit `f3071f1`, ran it again (run 17, `runs/17_release.rst`):
+every stage to detailed routing passed (0 violations after pass 5, in
+1 h 4 min), and the post-route ECO stage then stopped. Its route met
+`DRT-1231` (a pin without an access point) twice, on the scan enable pins
+of two flops that repair had not touched, and its third attempt ended with
+1,923 violations. No GDS was made and no sign-off ran. Two reruns of the
+ECO stage on run 17's routed database look for the cause (runs 19 and
+20).
 
-The design is not signed off. Each open item is listed under What is
-open, with its best figure and its cause. The failures of run 16 that the
-pending list does not hold (LVS, parasitics, the gate-level time-out and
-a stale pending row) have fixes in later commits, which no whole run has
-checked yet. Release 1.0 will be the commit whose next clean-checkout run
+The design is not signed off. The figures below come from run 16; the
+open items are listed under What is open, each with its best figure and
+its cause. Release 1.0 will be the commit whose next clean-checkout run
 gives the README's figures.
 
 ## Targets and results
@@ -117,11 +115,17 @@ Closed:
 
 Open:
 
+- The ECO stage's route fails on run 17's layout (`DRT-1231` twice, then
+  1,923 violations in the third attempt in the same session). Removing
+  the wires of every cell beside the changed ones did not help (run 19).
+  Run 16 routed its ECO in one attempt and run 15 in two, so the stage
+  holds on some layouts and not on others.
 - The swap stage of commit `01c850a` left 11 nets without wires, so run 16
   failed LVS and parasitics. The stage now applies its swaps without the
   router and stops on any net that loses its wires. On run 16's ECO
   database it applied the same 6 swaps with every wire kept
-  (`signoff run --only lvs` passes 7 of 7 items on the fixed GDS). The whole sign-off has not run on the fixed layout.
+  (`signoff run --only lvs` passes 7 of 7 items on the fixed GDS). No
+  whole run has reached the swap stage since (run 17 stopped in the ECO).
 - One gate-level run on the final netlist (the saturation run with
   `run_exact`) gave no verdict within its 20-minute time-out on a fully
   loaded machine. It passed in run 15. The sign-off time-outs are now
