@@ -107,5 +107,8 @@ What follows
 
 Run 19 reran the ECO stage on this run's routed database with the wires
 of the cells beside each changed cell removed as well; it stopped on the
-same two pins. Run 20 reran it with the scan enable nets left out of the
-ECO's repair.
+same two pins. A further rerun with the scan enable nets left out of the
+ECO's repair made the same 263 cells and 30 resizes as run 17, so the
+repair does not reach the scan enable nets either way (181 slew misses
+are left after it in both); it was stopped before its route, since it
+would repeat run 17.

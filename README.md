@@ -43,9 +43,9 @@ every stage to detailed routing passed (0 violations after pass 5, in
 1 h 4 min), and the post-route ECO stage then stopped. Its route met
 `DRT-1231` (a pin without an access point) twice, on the scan enable pins
 of two flops that repair had not touched, and its third attempt ended with
-1,923 violations. No GDS was made and no sign-off ran. Two reruns of the
-ECO stage on run 17's routed database look for the cause (runs 19 and
-20).
+1,923 violations. No GDS was made and no sign-off ran. A rerun of the
+ECO stage on run 17's routed database with the wires beside each changed
+cell removed stopped on the same two pins (run 19); the cause is open.
 
 The design is not signed off. The figures below come from run 16; the
 open items are listed under What is open, each with its best figure and
