@@ -101,6 +101,7 @@ dict for {port chains} $plan {
     }
 }
 
+set scan_out_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set stitched 0
 foreach {port chains members} $parts {
     set located [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]
@@ -138,10 +139,20 @@ foreach {port chains members} $parts {
             }
         }
 
+        # The port has a buffer of its own, so that it never shares the
+        # tail's net with the logic that the tail drives (sign-off's port
+        # buffer check failed on scan_out[0] in run 20, whose tail stood
+        # next to its port and got no repair buffer)
         set output [$block findBTerm "scan_out\[$chain\]"]
         set old [$output getNet]
         $output disconnect
-        $output connect $previous
+        set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+        $buffer setLocation {*}[$tail getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm Y] connect $port_net
+        $output connect $port_net
         if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
             foreach iterm [$old getITerms] {
                 if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
