@@ -53,7 +53,7 @@ CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_bala
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(DRT_END_ITER))
-ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_route.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
+ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
@@ -118,11 +118,13 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(DRT_INPUTS)
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 
-# Timing and electrical repair on the routed wires, then a route from the
-# repaired global routes, each in a session of its own
+# Timing and electrical repair on the routed wires, a route from the
+# repaired global routes, and the extraction and report of the result, each
+# in a session of its own
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_INPUTS)
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; exit $${PIPESTATUS[0]}
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_eco_route.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_report.tcl 2>&1 | tee $(BUILD)/5_3_eco_report.log; exit $${PIPESTATUS[0]}
 
 eco: $(BUILD)/5_3_eco.odb
 

@@ -88,9 +88,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 100
 progress "repair_timing -setup"
 
 # Free the LVT delay cells for hold, as at placement. The SRAM inputs need
-# 50 ps of hold, which their Liberty views carry.
+# 50 ps of hold, which their Liberty views carry. The margin covers the
+# route that follows: in run 20 the worst fast hold went from +5.0 ps on
+# the estimates to -4.2 ps routed (two scan paths), so 5 ps was too little.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0} message]} {
+if {[catch {repair_timing -hold -hold_margin 12 -setup_margin 0} message]} {
     puts "eco: repair_timing -hold: $message"
 }
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L}]

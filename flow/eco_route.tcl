@@ -1,5 +1,6 @@
-# Post-route ECO: detailed route of the repaired database, then its
-# extraction and the report of both modes
+# Post-route ECO: detailed route of the repaired database. Its extraction
+# and report follow in flow/eco_report.tcl, in a new session, since the
+# router's session keeps about 42 GB after the route (run 20).
 
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 set stage_input $::env(BUILD)/5_3_eco_placed.odb
@@ -53,17 +54,3 @@ if {[file exists $build/5_3_eco_unchanged]} {
 }
 write_db $build/5_3_eco.odb
 progress "write_db"
-
-# Extract the routed database, read the constraints on the extracted wires
-# and report both modes
-extract $build/5_3_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_3_eco.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-progress "extraction after"
-report_eco after
-report_shift after $build/5_3_eco.odb $build/5_3_eco.spef
-progress "report after"
