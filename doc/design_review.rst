@@ -282,21 +282,31 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
      - moderate
      - Open for memory. Without the balancing cells and with half the hold
        cells, the route takes about an hour, but its memory still peaks at
-       47.7 GB, and the ECO's incremental route takes 43 minutes more.
-     - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min)
+       47.7 GB, and the ECO's route takes 78 minutes more. Fewer malloc
+       arenas made pin access over three times slower, and the jemalloc
+       allocator left the memory at 10% of pass 0 within 1 GB of the
+       default (run 20).
+     - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min); run 20
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
      - moderate
      - An ECO stage (``make eco``) works on the routed database. It repairs
-       on extracted wires, then runs incremental global and detailed route,
-       and keeps the database when nothing changed.
+       on extracted wires and routes the changed nets globally; a session
+       of its own then routes every net again in detail from those global
+       routes, since routing on the kept wires stopped on ``DRT-1231``
+       (runs 17 and 19); a third session extracts and reports. Its hold
+       margin is 12 ps, since the new route took 9.2 ps from the 5 ps
+       margin in run 20.
      - run 15: setup -17.7 to -13.5 ps, fast hold -22.4 to +1.1 ps and
        pins over the slew limit 215 to 161, with 0 violations after its
-       route. The threshold swap stage that follows reaches -3.7 ps on the
-       same database without a new route. Run 16 routed in one attempt;
-       run 17's route stopped twice on ``DRT-1231`` at untouched scan
-       enable pins and then left 1,923 violations (open).
+       route. Run 17's route on the kept wires stopped twice on
+       ``DRT-1231`` and then left 1,923 violations. Run 20, the whole
+       route on run 17's database: 0 violations after pass 7 in 78 min,
+       setup -21.8 to -5.5 ps (+7.0 after the swap stage), fast hold -32.9
+       to -4.2 ps (2 of 66,350 endpoints fail in sign-off). The 12 ps
+       margin adds 2,899 cells on run 17's database (263 at 5 ps); no
+       whole run has used it yet.
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block
@@ -326,7 +336,19 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
        router, and the stage stops if any signal net loses its wires.
      - run 16 (sign-off ``lvs`` and ``parasitics`` fail); the fixed stage
        on run 16's ECO database keeps every wire, and ``signoff --only
-       lvs`` passes on its GDS
+       lvs`` passes on its GDS; run 20, a whole run with the fixed stage:
+       ``lvs`` passes 7 of 7 items and ``parasitics`` 3 of 3
+   * - C12
+     - The scan stitching joined each chain's last flop to its ``scan_out``
+       port on the flop's own net. Where the tail stood next to its port,
+       repair added no buffer, and the port shared a net with the logic
+       that the flop drives.
+     - moderate
+     - The stitching puts a buffer of its own before every ``scan_out``
+       port.
+     - run 20: sign-off ``port_buffers`` fails on ``scan_out[0]``; the
+       stage rerun on run 17's placement gives all 17 ports their own
+       buffer, each alone on the port's net; no whole run has used it yet
    * - V1
      - The revised clock plan budgeted 110 ps each for the trunk and the
        H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,

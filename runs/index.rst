@@ -204,6 +204,19 @@ the detailed router's count.
      - n/a
      - stopped on DRT-1231 at run 17's two pins; stopped by hand
      - 263 cells added, 11,560 more nets unrouted
+   * - 20 ECO with a whole route, then sign-off
+     - f3071f1 to detailed route (run 17); 5cb189c (ECO)
+     - ECO (repair, whole route in its own session), swap, fill, GDS,
+       sign-off run, own checks
+     - -21.8 routed; -5.5 after the ECO, +7.0 after the swap (extracted);
+       sign-off +7.0
+     - 0 after the swap (-7.9 after the ECO)
+     - -4.2 fast in sign-off (2 of 66,350 endpoints); +9.7 typical
+     - as run 17
+     - ECO's route: 0 after pass 7 (1 h 11 min, pin access 7 min), no
+       DRT-1231; sign-off FAIL on fast hold and the port buffer of
+       scan_out[0]
+     - 148,290 cells
 
 Stage times
 -----------
@@ -247,3 +260,8 @@ the swap at 12 (``ROUTE_CORES``) and sign-off at 14 (``SIGNOFF_CORES``).
      - 3 h 31 min 15 s
    * - full sign-off run
      - 1 h 58 min (14 cores)
+
+In run 20 the ECO took 10 min for repair, 1 h 19 min for the whole route
+(pin access 7 min, route 1 h 11 min, peak 47.8 GB), 8 min for extraction
+and report, the swap 6 min, fill and GDS 1 min, and the sign-off run
+2 h 5 min (14 cores, beside the own checks and two router tests).
