@@ -10,8 +10,11 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/anatase_ltc/base
 SCRATCH      := /var/cache/anatase_ltc/work_flow
 
 NUM_CORES    ?= 6
-# Last pass of the detailed router, counted from 0 (see flow/detail_route.tcl)
-DRT_END_ITER ?= 29
+# Last pass of the detailed router, counted from 0 (see flow/detail_route.tcl).
+# The route stage's wires only feed the ECO's extraction, and the ECO routes
+# every net again, so the first route ends after its first pass.
+DRT_END_ITER       ?= 29
+FIRST_ROUTE_END_ITER ?= 0
 RULE_ENGINES ?= 8
 RTL_FILES    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
 OPENROAD     ?= openroad
@@ -30,7 +33,7 @@ STAGE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 
 STAGE_ROUTE = cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) \
 	ORFS_RESULTS=$(ORFS_RESULTS) NUM_CORES=$(ROUTE_CORES) DRT_END_ITER=$(DRT_END_ITER) \
-	$(OPENROAD) -no_init -no_splash -exit
+	FIRST_ROUTE_END_ITER=$(FIRST_ROUTE_END_ITER) $(OPENROAD) -no_init -no_splash -exit
 
 FLOW_COMMON := $(PROJECT_ROOT)/flow/load.tcl
 
@@ -52,8 +55,8 @@ PLACE_INPUTS     := $(call content_stamp,place,$(F)/detail_place.tcl $(FLOW_COMM
 CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_balance.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
-DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(DRT_END_ITER))
-ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
+DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(FIRST_ROUTE_END_ITER))
+ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 

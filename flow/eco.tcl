@@ -2,15 +2,15 @@
 
 # The database that this stage hands to flow/eco_route.tcl is
 # 5_3_eco_placed.odb: the repaired cells, legalized, with the global routes
-# of the changed nets. When repair changed nothing, 5_3_eco_unchanged marks
-# it and the routed wires are kept.
+# of the changed nets. The input is the route stage's first pass, whose
+# wires give the extraction; flow/eco_route.tcl routes every net again.
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 
 # Routed database, both corners
 set stage_input $::env(BUILD)/5_2_route.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count $::env(NUM_CORES)
-foreach stale {5_3_eco_placed.odb 5_3_eco_unchanged 5_3_eco.odb 5_3_eco.spef} {
+foreach stale {5_3_eco_placed.odb 5_3_eco.odb 5_3_eco.spef} {
     file delete -force $build/$stale
 }
 
@@ -147,14 +147,6 @@ dict for {name record} $original_insts {
     }
 }
 puts "eco: cells added $added, removed $removed, resized $resized, moved $moved"
-
-# Keep the routed database as it is when repair changed nothing
-if {$added + $removed + $resized + $moved == 0} {
-    puts "eco: no cell changed, the routed database is kept"
-    write_db $build/5_3_eco_placed.odb
-    close [open $build/5_3_eco_unchanged w]
-    exit
-}
 
 # Report the repaired netlist before routing, on the estimates of the changed nets
 report_eco placed

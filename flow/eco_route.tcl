@@ -20,37 +20,34 @@ progress "load"
 # in its first pass even with the wires kept (48 minutes in run 16's ECO
 # against 64 to 76 for the whole route), and the kept wires did not hold
 # the repaired timing either (+10.3 ps on estimates, -22.1 ps routed, run
-# 16). A whole route from the guides is the route stage's own procedure.
-if {[file exists $build/5_3_eco_unchanged]} {
-    puts "eco_route: repair changed nothing, the routed wires are kept"
-} else {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
+# 16). A whole route from the guides is the route stage's own procedure,
+# and the route stage itself ends after its first pass (flow/detail_route.tcl).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
     }
-    puts "eco_route: wires of $destroyed signal nets removed"
-    progress "wire removal"
-
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route -output_drc $build/5_3_eco_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) -verbose 1
-    progress "detailed_route"
-
-    # Stop on a route that the router left with violations
-    set channel [open $build/5_3_eco_drc.rpt]
-    set violations [regexp -all {violation type:} [read $channel]]
-    close $channel
-    if {$violations > 0} {
-        error "eco_route: detailed_route left $violations violations ($build/5_3_eco_drc.rpt)"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
-    global_connect
 }
+puts "eco_route: wires of $destroyed signal nets removed"
+progress "wire removal"
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $build/5_3_eco_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+progress "detailed_route"
+
+# Stop on a route that the router left with violations
+set channel [open $build/5_3_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+    error "eco_route: detailed_route left $violations violations ($build/5_3_eco_drc.rpt)"
+}
+global_connect
 write_db $build/5_3_eco.odb
 progress "write_db"
