@@ -1,4 +1,4 @@
-# Post-route ECO: repair on the extracted routed wires
+# Post-route ECO repair
 
 # The database that this stage hands to flow/eco_route.tcl is
 # 5_3_eco_placed.odb: the repaired cells, legalized, with the global routes

@@ -1,5 +1,4 @@
-# Post-route ECO: procedures shared by the repair (flow/eco.tcl) and the
-# route (flow/eco_route.tcl)
+# Post-route ECO procedures
 
 # Print the time and memory of the step just ended
 set step_start [clock milliseconds]

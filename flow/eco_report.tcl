@@ -1,5 +1,4 @@
-# Post-route ECO: extraction of the routed ECO database and the report of
-# both modes
+# Post-route ECO report
 
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 set stage_input $::env(BUILD)/5_3_eco.odb

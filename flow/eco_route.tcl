@@ -1,7 +1,7 @@
-# Post-route ECO: detailed route of the repaired database. Its extraction
-# and report follow in flow/eco_report.tcl, in a new session, since the
-# router's session keeps about 42 GB after the route (run 20).
+# Post-route ECO route
 
+# Extract and report in flow/eco_report.tcl, in a new session, since the
+# router's session keeps about 42 GB after the route (run 20)
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 set stage_input $::env(BUILD)/5_3_eco_placed.odb
 if {![file exists $stage_input]} {
