@@ -11,7 +11,8 @@ Before design work, a first review worked concrete cases through the
 block: ordinary operation, limits and errors, mode changes, and the
 budgets. A second review added cases S1 to S6. Cases C1 to C10 come from
 reading the first routed layouts and their sign-off runs (runs 09 to 12),
-C11 from the clean-checkout run 16, and cases V1 onwards from a review of the revised clock plan.
+C11 from the clean-checkout run 16, C12 from run 20, and cases V1 onwards
+from a review of the revised clock plan.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,10 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
        157 clock gate ``SE`` pins (606.4 ps worst); run 16 on 83 to 99
        (539.4 ps). Run 18, to global route only: no scan enable net spans
        more than 78.8 um (184.6 um before) or carries more than 42 gate
-       pins (123 before). The routed slew is open until a whole run.
+       pins (123 before). Run 21, the release run: no ``SE`` pin over the
+       limit; 20 pins over at the slow corner (368.9 ps worst), flop outputs
+       and the pins they drive, which the ECO's whole route moved after its
+       repair. Open in signoff/pending.
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.
@@ -286,7 +290,10 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
        arenas made pin access over three times slower, and the jemalloc
        allocator left the memory at 10% of pass 0 within 1 GB of the
        default (run 20).
-     - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min); run 20
+     - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min); run 20;
+       run 21, the release run: the route stage ends after pass 0 (42 min)
+       and the ECO's whole route took 1 h 39 min, both at 47.8 GB with 8 to
+       13 GB in swap; synthesis to GDS 3 h 43 min, sign-off 1 h 56 min
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
@@ -305,8 +312,10 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
        route on run 17's database: 0 violations after pass 7 in 78 min,
        setup -21.8 to -5.5 ps (+7.0 after the swap stage), fast hold -32.9
        to -4.2 ps (2 of 66,350 endpoints fail in sign-off). The 12 ps
-       margin adds 2,899 cells on run 17's database (263 at 5 ps); no
-       whole run has used it yet.
+       margin adds 2,899 cells on run 17's database (263 at 5 ps). Run 21,
+       the release run, from the route stage's pass 0: 2,645 cells added,
+       setup -33.9 to +5.2 ps, fast hold -11.4 to +4.6 ps, and sign-off
+       ``slack`` passes 39 of 39 items.
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block
@@ -348,7 +357,8 @@ C11 from the clean-checkout run 16, and cases V1 onwards from a review of the re
        port.
      - run 20: sign-off ``port_buffers`` fails on ``scan_out[0]``; the
        stage rerun on run 17's placement gives all 17 ports their own
-       buffer, each alone on the port's net; no whole run has used it yet
+       buffer, each alone on the port's net; run 21, the release run:
+       sign-off ``port_buffers`` passes
    * - V1
      - The revised clock plan budgeted 110 ps each for the trunk and the
        H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,

@@ -121,7 +121,7 @@ must cross them.
 
 The static drop limit of 3% per rail applies to the block alone, and your
 chip budget must leave that share to the block. Fed over its M7 straps,
-the block drops 1.48% on ``VDD`` and 1.40% on ``VSS`` (sign-off run 16, at
+the block drops 1.42% on ``VDD`` and 1.40% on ``VSS`` (sign-off run 21, at
 0.7 V). These figures are estimates because they rest on the power of the
 SRAM models.
 
@@ -157,37 +157,34 @@ the same corner and checks every pin against its planned edge and layer.
 What is not signed off
 ----------------------
 
-Sign-off run 16, a clean-checkout ``make signoff``, checked the final
-layout in both modes at the slow, typical and fast corners. The items
-below keep the block from being signed off. Treat them as known limits
-when you integrate the block.
+Sign-off run 21, the clean-checkout ``make signoff`` of release 1.0
+(commit ``5cf1c23``), checked the final layout in both modes at the slow,
+typical and fast corners. Setup and hold are met at every corner in both
+modes, and DRC, routing, LVS and parasitics pass. The items below keep the
+block from being signed off. Treat them as known limits when you
+integrate the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 16)
+     - Figure (run 21)
      - Cause
-   * - LVS and parasitics
-     - 11 nets open in the GDS
-     - the swap stage deleted the wires of the nets of the 6 cells it
-       swapped; fixed in the flow, not yet rerun through sign-off
    * - pin slew
-     - up to 539.4 ps against 320 on 83 to 99 ``SE`` pins
-     - scan enable nets of 80 to 123 loads, with more routed RC than
-       repair estimates
+     - up to 368.9 ps against 320 on 20 pins at the slow corner and 16 at
+       the fast corner
+     - flop outputs in the lane groups and the rule region whose routed
+       load the ECO's repair saw only as an estimate
    * - core_clk insertion delay
-     - 434.5 ps against 350 at the slow corner
+     - 449.7 ps largest, 379.6 ps mean against 350 at the slow corner
      - eight buffer stages and two gate levels on every path
    * - core_clk skew
-     - 101.8 ps against 80 at the slow corner
+     - 115.4 ps against 80 at the slow corner
      - spread of leaf loads and routed wire in the rule region and lane
-       groups B0 and B1
+       group B0
 
-Do not use the GDS of run 16 for tape-out, because of the open nets.
-
-The slew misses are on the scan enable, which is static in functional
-operation. The clock misses are already counted in the slack of the block,
-because sign-off times the propagated clock. Setup and hold are met at
-all corners in both modes. Timing by mode and corner is given in the
-*Anatase-LTC timing by mode and corner* document.
+The clock misses are already counted in the slack of the block, because
+sign-off times the propagated clock. The slew misses are at most 49 ps
+over the limit, and their paths meet setup and hold at every corner.
+Timing by mode and corner is given in the *Anatase-LTC timing by mode and
+corner* document.

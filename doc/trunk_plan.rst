@@ -233,7 +233,7 @@ delays (80 ps) ahead of the flops that launch the enable.
 As built
 --------
 
-The routed layout of run 16 contains this structure: 4,805 local clones
+The routed layout of run 21, the release run, contains this structure: 4,805 local clones
 from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
 87 leaves, and the regional gates below as clone sets.
 
@@ -251,13 +251,13 @@ from 456 synthesized gates, four trunk buffers and 111 H-tree buffers over
      - 93
    * - lane group B0
      - ``u_group_b0/u_clock_gate/u_cell``
-     - 84
+     - 87
    * - lane group B1
      - ``u_group_b1/u_clock_gate/u_cell``
      - 69
    * - rule region
      - ``u_rules/u_gate/u_cell``
-     - 286
+     - 284
    * - each history bank
      - ``u_bank_*/u_clock_gate/u_cell``
      - 2 (one at the SRAM clock pin, one at the flops)
@@ -268,14 +268,14 @@ region, you will see:
 
 ::
 
-    check: rules gate u_rules/u_gate/u_cell as 286 gates on one enable, 286 fed from the trunk or H-tree
+    check: rules gate u_rules/u_gate/u_cell as 284 gates on one enable, 284 fed from the trunk or H-tree
     check: 25170 core_clk sinks below a local and a regional level, 0 without
     check: core_clk flops behind a clock gate 24615 of 25154 (97.9%)
 
 The 61 core_clk flops outside the gates are the enable registers, which run
-on the ungated clock. SLVT cells are 21.2% of the block.
+on the ungated clock. SLVT cells are 20.8% of the block.
 
-The table gives insertion delay and skew on the routed wires of run 16.
+The table gives insertion delay and skew on the routed wires of run 21.
 The values come from the flow extraction at each corner with the derates
 of the constraints, taken as the midpoint of early and late arrival at
 every flop and SRAM clock pin.
@@ -291,82 +291,82 @@ every flop and SRAM clock pin.
      - Largest, fast (ps)
      - Skew, fast (ps)
    * - lane group A0
-     - 375.1
-     - 400.3
-     - 67.6
-     - 263.9
-     - 287.4
-     - 50.5
+     - 375.4
+     - 395.3
+     - 60.1
+     - 263.8
+     - 282.9
+     - 44.5
    * - lane group A1
-     - 379.3
-     - 403.1
-     - 64.9
-     - 268.7
-     - 288.7
-     - 45.6
+     - 376.5
+     - 399.4
+     - 65.0
+     - 265.3
+     - 284.2
+     - 44.3
    * - lane group B0
-     - 387.0
-     - 429.6
-     - 88.7
-     - 276.4
-     - 319.2
-     - 74.7
+     - 380.0
+     - 433.2
+     - 95.6
+     - 268.9
+     - 316.4
+     - 76.0
    * - lane group B1
-     - 388.1
-     - 426.5
-     - 80.9
-     - 275.4
-     - 309.2
-     - 60.5
+     - 380.7
+     - 402.8
+     - 65.7
+     - 267.6
+     - 286.9
+     - 46.6
    * - rule region
-     - 386.5
-     - 434.5
-     - 86.9
-     - 273.9
-     - 321.2
-     - 71.6
+     - 381.9
+     - 449.7
+     - 107.3
+     - 268.7
+     - 333.0
+     - 88.3
    * - history banks
-     - 378.4
-     - 406.7
-     - 48.6
-     - 272.9
-     - 298.0
-     - 41.5
+     - 373.4
+     - 383.1
+     - 28.2
+     - 267.4
+     - 275.6
+     - 22.1
    * - event region
-     - 382.3
-     - 409.4
-     - 56.6
-     - 273.8
-     - 301.0
-     - 45.7
+     - 377.5
+     - 414.3
+     - 69.7
+     - 268.2
+     - 303.6
+     - 58.8
    * - whole core
-     - 384.1
-     - 434.5
-     - 101.8
-     - 272.5
-     - 321.2
-     - 84.3
+     - 379.6
+     - 449.7
+     - 115.4
+     - 267.6
+     - 333.0
+     - 94.7
    * - ``rxa_clk``
-     - 175.2
-     - 188.7
-     - 31.5
-     - 118.9
-     - 129.9
-     - 23.1
+     - 174.2
+     - 186.8
+     - 27.0
+     - 118.0
+     - 127.7
+     - 19.9
    * - ``rxb_clk``
-     - 183.5
-     - 205.5
-     - 43.5
-     - 126.0
-     - 147.4
-     - 34.9
+     - 185.8
+     - 211.0
+     - 47.6
+     - 128.3
+     - 152.5
+     - 38.7
 
 Against the budget, the core clock misses the 350 ps insertion limit by
-85 ps at the slow corner, the 80 ps skew limit by 22 ps and the 40 ps
-region budget in every region. On placement estimates (run 13), the trunk
-took 166 ps instead of 110 and the H-tree about 170 instead of 110. Each
-buffer stage takes 30 to 40 ps at the slow corner, and the first H-tree
+100 ps at the slow corner, the 80 ps skew limit by 35 ps and the 40 ps
+region budget in every region except the banks (run 16: 434.5 and
+101.8 ps). On placement estimates (run 13), the trunk took 166 ps instead
+of 110 and the H-tree about 170 instead of 110. Each buffer stage takes 30 to 40 ps at the slow corner, and the first H-tree
 level of 122 um needs two hops. The gate levels met their budgets (about
 42 and 37 ps). The routed wires move the latest sinks later and widen the
-spread in every region, most in the rule region and in lane groups B0 and
-B1. The receive clocks meet their limits.
+spread in every region, most in the rule region (107.3 ps) and in lane
+group B0 (95.6 ps). The receive clocks meet their limits.

@@ -217,13 +217,26 @@ the detailed router's count.
        DRT-1231; sign-off FAIL on fast hold and the port buffer of
        scan_out[0]
      - 148,290 cells
+   * - 21 release run
+     - 5cf1c23
+     - make signoff from a clean checkout: to GDS, sign-off run, own
+       checks
+     - +0.7 at global route; -33.9 on the pass-0 route, +5.2 after the
+       ECO (extracted); sign-off +5.2
+     - 0
+     - +4.6 fast after the ECO (extracted); sign-off +4.6 fast, +14.5 typical
+     - 0
+     - route stage pass 0 only (54,052); ECO's route 0 after pass 7; sign-off
+       FAIL on core_clk port skew (1.8 ps), slew open
+     - 150,546 cells
 
 Stage times
 -----------
 
-Wall time of each stage in run 16, the whole ``make signoff`` from a clean
-checkout, at 6 threads (``NUM_CORES``), with detailed routing, the ECO and
-the swap at 12 (``ROUTE_CORES``) and sign-off at 14 (``SIGNOFF_CORES``).
+Wall time of each stage in run 21, the release run: the whole ``make
+signoff`` from a clean checkout, at 6 threads (``NUM_CORES``), with
+detailed routing, the ECO and the swap at 12 (``ROUTE_CORES``) and sign-off
+at 14 (``SIGNOFF_CORES``).
 
 .. list-table::
    :header-rows: 1
@@ -231,35 +244,41 @@ the swap at 12 (``ROUTE_CORES``) and sign-off at 14 (``SIGNOFF_CORES``).
    * - Stage
      - Time
    * - synthesis
-     - 1 min 15 s
+     - 1 min 0 s
    * - floorplan, grid, scan flops
-     - 1 min 57 s
+     - 1 min 37 s
    * - global placement and pins
-     - 6 min 53 s
+     - 4 min 49 s
    * - scan stitching
-     - 17 s
+     - 9 s
    * - repair and detailed placement
-     - 3 min 2 s
+     - 2 min 16 s
    * - clock stage (tree, then setup repair)
-     - 6 min 28 s
+     - 6 min 9 s
    * - hold repair, shift session then functional session, three corners
-     - 2 min 51 s and 14 min 13 s
+     - 2 min 35 s and 11 min 32 s
    * - global route with two repair rounds and antennas
-     - 22 min 1 s
-   * - detailed route
-     - 1 h 16 min 31 s, peak 47.7 GB, up to 17 GB in swap (run 15:
-       67 min)
-   * - ECO (extraction, repair, route, extraction, reports)
-     - 1 h 8 min 18 s, peak 46.6 GB (run 15: 79 min with two route
-       attempts)
+     - 20 min 16 s
+   * - detailed route, pass 0 only
+     - 41 min 45 s, peak 47.8 GB (run 17, all passes: 64 min)
+   * - ECO repair
+     - 14 min 33 s
+   * - ECO route, a whole route in a session of its own
+     - 1 h 39 min 25 s, peak 47.8 GB (run 20: 1 h 19 min)
+   * - ECO extraction and report
+     - 9 min 45 s
    * - threshold swap
-     - 6 min 39 s
+     - 6 min 1 s
    * - fill, final views and GDS
-     - 50 s
+     - 48 s
    * - synthesis to GDS
-     - 3 h 31 min 15 s
+     - 3 h 42 min 39 s
    * - full sign-off run
-     - 1 h 58 min (14 cores)
+     - 1 h 56 min (14 cores)
+
+Both route sessions swapped (8 to 13 GB in swap at 46 to 47.8 GB), and
+their first two passes ran 40 to 50% longer than the same passes in run
+20, so the route stage's shorter run (pass 0 only) was mostly lost again.
 
 In run 20 the ECO took 10 min for repair, 1 h 19 min for the whole route
 (pin access 7 min, route 1 h 11 min, peak 47.8 GB), 8 min for extraction

@@ -15,7 +15,7 @@ review finding or a failing test; the two changes since freeze came from
 failing directed tests (a short core reset across an APB transfer, and
 bursts of short sets beyond the 16-cycle event bound).
 
-The picture is the routed layout of run 20, drawn by
+The picture is the routed layout of run 21, the release run, drawn by
 `make layout-picture` from its final database. The eight history SRAMs
 (HA0 to HB3) and the four queue macros (Q0 to Q3) stand in the row along
 the bottom edge. The lane groups, the rule region, the event region and
@@ -35,68 +35,58 @@ the table of runs in `runs/index.rst`.
 
 ## Release 1.0
 
-Release 1.0 is not yet marked. Its first candidate, commit `01c850a`,
-ran `make signoff` from a clean checkout (run 16, `runs/16_release.rst`)
-and ended with `SIGNOFF FAIL` on faults that later commits fixed. The
-second, commit `f3071f1`, ran it again (run 17, `runs/17_release.rst`):
-every stage to detailed routing passed, and the post-route ECO stage
-stopped, since its route on the kept wires met `DRT-1231` (a pin without
-an access point) at untouched scan enable pins (also in run 19).
+Release 1.0 is commit `5cf1c23`, marked by the annotated tag `v1.0`. Run
+21 (`runs/21_release.rst`) is its `make signoff` from a clean checkout
+with `build/` empty: synthesis to GDS in 3 h 43 min, then the full
+`signoff run` in 1 h 56 min, with the own checks beside it. Commits
+after `5cf1c23` change only comments, documents and run records.
 
-The ECO stage now routes every net again from the repaired global routes,
-in a session of its own. Run 20 (`runs/20_eco_whole_route.rst`) took run
-17's routed database through that stage, the swap stage, GDS, the full
-`signoff run` and the own checks. Its route reached 0 violations after
-pass 7 with no `DRT-1231`, and sign-off ended with `SIGNOFF FAIL` on two
-items outside the pending list: hold at the fast corner (-4.2 ps at 2 of
-66,350 endpoints) and the port buffer of `scan_out[0]`. Commits `039b0ea`
-and `feddf74` fix both (a buffer before every `scan_out` port, a 12 ps
-hold margin in the ECO); no whole run has used them yet.
-
-The design is not signed off. The figures below come from run 20; the
-open items are listed under What is open, each with its best figure and
-its cause. Release 1.0 will be the commit whose next clean-checkout run
-gives the README's figures.
+Sign-off ended with `SIGNOFF FAIL`: 26 groups pass, `clocks` fails on
+core_clk port skew (46.2 ps against 44.4 at 1 of 143 port registers, in
+lane group B0), and `electrical` stays open on pin slew (20 pins over at
+the slow corner, 368.9 ps worst). Setup and hold are met at every corner
+in both modes, and DRC, routing, LVS, parasitics, equivalence, the
+gate-level bench and IR pass. The own checks pass except `make
+check-clocks`, which fails on core_clk insertion and skew. **The design is
+not signed off.** Each open item is listed under What is open with its
+figure and cause, and in signoff/pending. The port skew row was added
+after run 21, since that item passed in run 20.
 
 ## Targets and results
 
-The figures come from run 20: run 17's clean-checkout build of commit
-`f3071f1`, continued from its routed database with the ECO stage of
-commit `5cb189c` and the later stages and sign-off of `f3071f1`. It does
-not yet carry the clock stage's scan enable change (`c753089`) or the
-fixes of `039b0ea` and `feddf74`. SRAM timing and power rest on the
-typical-only SRAM models and are estimates. Rows marked bench come from
-the testbench runs of that sign-off.
+The figures come from run 21, the release run of commit `5cf1c23`. SRAM
+timing and power rest on the typical-only SRAM models and are estimates.
+Rows marked bench come from the testbench runs of that sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | met; +7.0 ps after the swap stage on the flow's extraction (-5.5 ps after the ECO) | sign-off, run 20 |
-| Hold, func and shift, three corners | >= 0 | fails at the fast corner: -4.2 ps at 2 of 66,350 endpoints, a scan path in lane group A0 (flop to `SI`); met at the slow and typical corners | sign-off, run 20 |
-| Setup and removal, shift | >= 0 | met | sign-off, run 20 |
+| Setup, func, slow corner | WNS >= 0 | met: +5.2 ps (no failing endpoint at any corner in either mode) | sign-off, run 21 |
+| Hold, func and shift, three corners | >= 0 | met: +4.6 ps at the fast corner, +14.5 ps typical, +26.3 ps slow, in both modes | sign-off, run 21 |
+| Setup and removal, shift | >= 0 | met (setup +326.2 ps at the slow corner) | sign-off, run 21 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
-| Event latency, evt_ready high | <= 16 cycles | 13 worst over all runs | bench |
+| Event latency, evt_ready high | <= 16 cycles | 12 worst over all runs | bench |
 | Event latency, bursts of short sets | <= 16 cycles | 16 | bench, `burst` |
-| core_clk insertion delay | 350 ps | 443.8 ps largest, 389.9 ps mean at the slow corner (fails) | `make check-clocks`, run 20 |
-| core_clk skew | 80 ps | 105.4 ps at the slow corner (fails) | `make check-clocks`, run 20 |
-| Receive clocks insertion, skew | 350 ps, 80 ps | 189.6 and 212.8 ps largest, 27.4 and 46.3 ps | `make check-clocks`, run 20 |
-| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 20 |
-| SLVT cells | <= 35% | 21.1% | `make check-clocks`, run 20 |
-| Clock slew, clock checks | 60 ps | pass (28 of 28 items) | sign-off, run 20 |
-| Pin slew | 320 ps | 484.5 ps at the slow corner on 150 clock gate `SE` pins (scan enable nets; fails, pending) | sign-off, run 20 |
-| Port buffers | every port | fails on `scan_out[0]` (fixed in `039b0ea`) | sign-off, run 20 |
-| Global route overflow | 0 | 0 | run 17 |
-| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | route stage: 0 after pass 5 in 64 min (run 17); ECO's whole route: 0 after pass 7 in 78 min; peak 47.8 GB | runs 17 and 20 |
-| DRC | clean | pass | sign-off, run 20 |
-| Routing | no opens, shorts or rule violations | pass: 0 of 150,227 nets open, 1,397,766 um of wire | sign-off, run 20 |
-| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 20 |
-| Equivalence | pass | pass | sign-off, run 20 |
-| Gate-level bench | pass | 24 of 24 | sign-off, run 20 |
-| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass | own checks, run 20 |
-| Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | sign-off, run 20 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 20 |
+| core_clk insertion delay | 350 ps | 449.7 ps largest, 379.6 ps mean at the slow corner (fails, pending; 333.0 and 267.6 ps at the fast corner) | `make check-clocks`, run 21 |
+| core_clk skew | 80 ps | 115.4 ps at the slow corner (fails, pending; 94.7 ps at the fast corner) | `make check-clocks`, run 21 |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 186.8 and 211.0 ps largest, 27.0 and 47.6 ps | `make check-clocks`, run 21 |
+| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 21 |
+| SLVT cells | <= 35% | 20.8% | `make check-clocks`, run 21 |
+| Clock slew, clock checks | 60 ps | clock slew 53.5 ps, met; 25 of 28 items pass, and port skew fails at the core_clk port registers by 1.8 ps (46.2 ps against 44.4 at 1 of 143, in lane group B0; pending) | sign-off, run 21 |
+| Pin slew | 320 ps | 368.9 ps at the slow corner on 20 pins, 16 at the fast corner: flop outputs and the pins they drive in the lane groups and the rule region; no scan enable pin (fails, pending) | sign-off, run 21 |
+| Port buffers | every port | pass | sign-off, run 21 |
+| Global route overflow | 0 | 0 (1,636,350 um) | run 21 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | ECO's whole route: 0 after pass 7 in 1 h 30 min (pin access 9 min); peak 47.8 GB in both route sessions (fails); `make signoff` 5 h 39 min (synthesis to GDS 3 h 43 min, sign-off 1 h 56 min) (fails) | run 21 |
+| DRC | clean | pass | sign-off, run 21 |
+| Routing | no opens, shorts or rule violations | pass: 0 of 152,471 nets open, 0 shorts, 1,374,387 um of wire | sign-off, run 21 |
+| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 21 |
+| Equivalence | pass | pass (6 of 6) | sign-off, run 21 |
+| Gate-level bench | pass | 24 of 24 | sign-off, run 21 |
+| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass; each broken copy fails | own checks, run 21 |
+| Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | sign-off, run 21 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 21 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
-| Static IR drop | <= 3% per rail | 1.47% VDD, 1.40% VSS (estimate) | sign-off, run 20 |
+| Static IR drop | <= 3% per rail | 1.42% VDD, 1.40% VSS (estimate) | sign-off, run 21 |
 
 ## What is closed and open
 
@@ -116,49 +106,42 @@ Closed:
   as the last level above their flops, regional gates as clone sets on
   their one enable, an SLVT trunk to the centre and a four-way H-tree, with
   no balancing buffers.
-- Setup at every corner in both modes, shift removal, DRC, routing, LVS,
-  parasitics, equivalence, the gate-level bench (24 of 24), power and IR
-  in sign-off (run 20).
-- The ECO stage routes every net again from the repaired global routes in
-  a session of its own: 0 violations after pass 7 and no `DRT-1231` on run
-  17's layout (run 20), where routing on the kept wires had stopped.
-- The swap stage keeps every wire: run 20's LVS and parasitics pass.
+- Setup and hold at every corner in both modes, shift removal, DRC,
+  routing, LVS, parasitics, equivalence, the gate-level bench (24 of 24),
+  port buffers, power and IR in sign-off (run 21, the release run).
+- The ECO stage repairs on the extraction of the route stage's first pass
+  and routes every net again in a session of its own: 0 violations after
+  pass 7, no `DRT-1231`, fast hold from -11.4 to +4.6 ps (run 21).
+- The scan enable slew of the clock gate clones: no `SE` pin is over the
+  limit in run 21 (150 in run 20).
 - Views for integration with their own check (`make views`,
-  `make check-views`), timing tables from a sign-off run, the trunk plan
+  `make check-views`), timing tables from the release run, the trunk plan
   as built and the integration notes.
 
 Open:
 
-- Hold at the fast corner: -4.2 ps at 2 of 66,350 endpoints in run 20,
-  scan paths in lane group A0. The ECO's route took 9.2 ps from its 5 ps
-  hold margin. The margin is now 12 ps (`feddf74`), which adds 2,899 cells
-  on run 17's database against 263; no whole run has used it yet.
-- The port buffer of `scan_out[0]` (run 20): the stitching joined the
-  chain's tail to its port on the tail's own net. Every `scan_out` port
-  now has a buffer of its own (`039b0ea`); no whole run has used it yet.
-- Scan enable slew: 150 clock gate `SE` pins over 320 ps at the slow
-  corner in run 20 (484.5 ps worst; 539.4 ps in run 16). The cause is
-  that each clone of a clock gate kept its gate's scan enable net, so
-  that one net reached the clones of a whole region. The clock stage now
-  gives each gate the scan enable net of its nearest scan flop. In run 18,
-  which stopped at global route, no scan enable net spans more than
-  78.8 um or carries more than 42 gate pins (184.6 um and 123 before);
-  no whole run has used it yet (`runs/18_test_enable_trial.rst`).
+- core_clk port skew: 46.2 ps against 44.4 at one of 143 port registers
+  (`u_group_b0/g_lane[2].u_former/run_length[13]`, clocked 46 ps after the
+  mean at the slow corner). It passed in run 20, and it comes from the
+  spread of lane group B0 (95.6 ps on its own).
+- Pin slew: 20 pins over 320 ps at the slow corner (368.9 ps worst) and 16
+  at the fast corner, at flop outputs and the pins that they drive in the
+  lane groups and the rule region. The ECO repairs slew on the estimates
+  of the changed nets (14 pins over), and its whole route moves every
+  net's RC (36 over on the flow's extraction).
 - The core clock misses its insertion and skew limits on the routed
-  layout (443.8 and 105.4 ps against 350 and 80 in run 20). Four tree
-  structures were tried (runs 07, 11, 13); eight buffer stages of 30 to
-  40 ps each and two gate levels stand on every path.
+  layout (449.7 ps largest, 379.6 ps mean, and 115.4 ps, against 350 and
+  80, in run 21). Four tree structures were tried (runs 07, 11, 13); eight
+  buffer stages of 30 to 40 ps each and two gate levels stand on every
+  path. Six of the seven regions spread more than the plan's 40 ps.
 - The router's peak memory is 47.8 GB against the 38 GB aim, in the route
-  stage and again in the ECO's whole route. Neither fewer malloc arenas
-  (pin access over three times slower) nor the jemalloc allocator (within
-  1 GB at 10% of the first pass) lowers it (run 20).
-- Run time: a whole `make signoff` now takes about 5 h 50 min by run 17's
-  and run 20's stage times (to global route 55 min, route 64 min, ECO
-  repair 10 min, ECO route 79 min, its report 8 min, swap, fill and GDS
-  7 min, sign-off 2 h 5 min), against the 5-hour aim. The ECO's route is
-  a second whole route; ending the first route after its first pass, whose
-  wires serve only the ECO's extraction, would save about 40 minutes, and
-  has not been measured.
+  stage and again in the ECO's whole route, and the machine swaps 8 to
+  13 GB during both. Neither fewer malloc arenas nor the jemalloc
+  allocator lowered it (run 20).
+- Run time: the whole `make signoff` of run 21 took 5 h 39 min against the
+  5-hour aim (synthesis to GDS 3 h 43 min, sign-off 1 h 56 min). Ending the
+  route stage after its first pass saved 22 min there, but swapping made
+  the first passes of both routes 40 to 50% slower than in run 20.
 - Four mutants survive: a history bank's wake term stuck at 1, the rule
   region's work term stuck at 0, a queue macro's read clock inverted (a
   timing fault that a zero-delay simulation cannot see) and the former's
@@ -178,8 +161,8 @@ Open:
 | `make synth` | synthesis with OpenROAD-flow-scripts |
 | `make place` | the project's own stages from floorplan to timing repair |
 | `make cts`, `make hold` | the clock trunk, leaf trees and balancing with setup repair, then hold repair |
-| `make grt`, `make route` | global route with repair, then detailed route up to pass `DRT_END_ITER` |
-| `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes, its extraction and the report of both modes |
+| `make grt`, `make route` | global route with repair, then the detailed router's first pass, whose wires feed the ECO's extraction (`FIRST_ROUTE_END_ITER`) |
+| `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes to no violation (up to pass `DRT_END_ITER`), its extraction and the report of both modes |
 | `make swap` | LVT to SLVT swaps on the failing setup paths of the routed ECO database, with the wires kept |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region at the slow and fast corners, the built tree against the plan, gated and SLVT shares, utilization |
