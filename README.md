@@ -39,7 +39,8 @@ Release 1.0 is commit `5cf1c23`, marked by the annotated tag `v1.0`. Run
 21 (`runs/21_release.rst`) is its `make signoff` from a clean checkout
 with `build/` empty: synthesis to GDS in 3 h 43 min, then the full
 `signoff run` in 1 h 56 min, with the own checks beside it. Commits
-after `5cf1c23` change only comments, documents and run records.
+after `5cf1c23` change only comments, documents, run records and the
+pending list.
 
 Sign-off ended with `SIGNOFF FAIL`: 26 groups pass, `clocks` fails on
 core_clk port skew (46.2 ps against 44.4 at 1 of 143 port registers, in
