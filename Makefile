@@ -56,7 +56,7 @@ CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_bala
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(FIRST_ROUTE_END_ITER))
-ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
+ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_port_clock.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 

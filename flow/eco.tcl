@@ -74,10 +74,103 @@ progress "report before, shift mode"
 est::set_parasitics_src placement
 global_route -start_incremental
 
+# Bring the clock of each register on a port path near the mean arrival,
+# from which the port budgets count (flow/eco_port_clock.tcl chooses, in a
+# session at the slow corner alone). Hold and setup repair follow, on the
+# moved clocks.
+set moves_file $build/5_3_eco_port_clock.txt
+side_session port_clock [list \
+    [list set stage_input $stage_input] \
+    [list set spef $spef_before] \
+    [list set moves $moves_file] \
+    [list source $::env(PROJECT_ROOT)/flow/eco_port_clock.tcl]]
+set channel [open $moves_file]
+set port_clock_moves 0
+foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    lassign $line register net_name
+    set inst [$block findInst $register]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+        error "eco: port clock move names no cell or net: $line"
+    }
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    incr port_clock_moves
+}
+close $channel
+puts "eco: port registers moved to another clock net: $port_clock_moves"
+progress "port register clocks"
+
 # Lift the test controls' case analysis while repairing, since repair skips
 # nets that hold a constant (scan enable slew, run 14)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+
+# repair_design sizes its repeaters on the placement estimate of each net,
+# so it leaves the nets whose routed wires load a weak driver more than the
+# estimate says: flop outputs that drive a scan input and distant logic
+# (375 ps against 320 after repair_design in run 21, and 20 pins over at
+# sign-off). Each net that reaches 85% of the limit on the extracted
+# wires gets a buffer beside its driver, so that the driver sees a short
+# stub; where a buffer drives it already, a weak one is made stronger. The margin covers the whole route that
+# follows, which moved single pins from under 300 ps to 323 ps in run 21.
+# The constraints set no slew limit of their own, so the cells' Liberty
+# limit (320 ps) binds; a design limit, once set, can only be raised again,
+# so it is set far above that afterwards.
+set slew_fraction 0.85
+set_max_transition [expr {320.0 * $slew_fraction}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition 1e6 [current_design]
+set slew_nets [dict create]
+set slew_lines 0
+foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+        incr slew_lines
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            # an output port's load, which no cell limit covers
+            continue
+        }
+        dict set slew_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+}
+if {$slew_lines == 0} {
+    error "eco: the slew report at [expr {round($slew_fraction * 100)}]% of the limit lists no pin; its format may have changed"
+}
+set slew_buffers 0
+set slew_resized 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach net_name [dict keys $slew_nets] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        puts "eco: slew net $net_name is driven by a port; left to repair_design"
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match "BUF*" $master]} {
+        # A buffer already drives the net: a weak one becomes a BUFx4f of
+        # its threshold voltage, and a strong one stays
+        if {[regexp {^BUFx(2|3)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+            replace_cell $cell BUFx4f_ASAP7_75t_$vt
+            incr slew_resized
+        } else {
+            puts "eco: slew net $net_name is driven by $master, which stays"
+        }
+        continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_
+    incr slew_buffers
+}
+puts "eco: nets at [expr {round($slew_fraction * 100)}]% of the slew limit on extracted wires: [dict size $slew_nets], buffered beside the driver: $slew_buffers, driving buffers made stronger: $slew_resized"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 progress "repair_design"
 

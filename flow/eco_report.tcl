@@ -18,3 +18,12 @@ progress "extraction after"
 report_eco after
 report_shift after $build/5_3_eco.odb $build/5_3_eco.spef
 progress "report after"
+
+# Port register clocks after the route: the same choice as in flow/eco.tcl,
+# listed in a file of its own and not applied
+side_session port_clock_after [list \
+    [list set stage_input $build/5_3_eco.odb] \
+    [list set spef $build/5_3_eco.spef] \
+    [list set moves $build/5_3_eco_port_clock_after.txt] \
+    [list source $::env(PROJECT_ROOT)/flow/eco_port_clock.tcl]]
+progress "port register clocks after"
