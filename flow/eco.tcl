@@ -108,7 +108,11 @@ progress "port register clocks"
 # Lift the test controls' case analysis while repairing, since repair skips
 # nets that hold a constant (scan enable slew, run 14)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+# The margin, as at placement, after the tree and at global route, leaves
+# room on the estimates of the nets that this repair buffers: in run 22 a
+# net of the rule region that it repaired came out of the whole route at
+# 330 ps
+repair_design -slew_margin 20 -cap_margin 20
 
 # repair_design sizes its repeaters on the placement estimate of each net,
 # so it leaves the nets whose routed wires load a weak driver more than the
