@@ -278,8 +278,12 @@ from a review of the revised clock plan.
        more than 78.8 um (184.6 um before) or carries more than 42 gate
        pins (123 before). Run 21, the release run: no ``SE`` pin over the
        limit; 20 pins over at the slow corner (368.9 ps worst), flop outputs
-       and the pins they drive, which the ECO's whole route moved after its
-       repair. Open in signoff/pending.
+       and the pins they drive, which ``repair_design`` had judged on
+       placement estimates. Run 22, the ECO on run 21's route: every net at
+       85% of the limit on the extracted wires gets a buffer beside its
+       driver, and 17 pins of one net that ``repair_design`` had buffered
+       stay over after the route (330.2 ps, flow's extraction). Open in
+       signoff/pending.
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.
@@ -293,7 +297,9 @@ from a review of the revised clock plan.
      - runs 14 and 15 (route 62 and 67 min, ECO 82 and 79 min); run 20;
        run 21, the release run: the route stage ends after pass 0 (42 min)
        and the ECO's whole route took 1 h 39 min, both at 47.8 GB with 8 to
-       13 GB in swap; synthesis to GDS 3 h 43 min, sign-off 1 h 56 min
+       13 GB in swap; synthesis to GDS 3 h 43 min, sign-off 1 h 56 min.
+       Run 22: the ECO's whole route at 8 threads peaked at 47.7 GB and
+       took 2 h 3 min, so the router's memory does not follow its threads
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
@@ -315,7 +321,10 @@ from a review of the revised clock plan.
        margin adds 2,899 cells on run 17's database (263 at 5 ps). Run 21,
        the release run, from the route stage's pass 0: 2,645 cells added,
        setup -33.9 to +5.2 ps, fast hold -11.4 to +4.6 ps, and sign-off
-       ``slack`` passes 39 of 39 items.
+       ``slack`` passes 39 of 39 items. Run 22 adds port register clock
+       moves toward the mean arrival (largest distance 44.8 to 35.2 ps,
+       flow's extraction) and slew buffers on extracted wires (36 to 17
+       pins over after the route).
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block

@@ -229,6 +229,17 @@ the detailed router's count.
      - route stage pass 0 only (54,052); ECO's route 0 after pass 7; sign-off
        FAIL on core_clk port skew (1.8 ps), slew open
      - 150,546 cells
+   * - 22 ECO with port register clocks and slew buffers
+     - 6c98f7d
+     - ECO stage, swap, GDS, sign-off run on run 21's route-stage database
+       (ECO route at 8 threads)
+     - +11.0 repaired on estimates, +2.8 after the ECO (extracted)
+     - 0
+     - +2.4 fast after the ECO (extracted)
+     - 0
+     - ECO's route 0 after pass 5 in 2 h 3 min, peak 47.7 GB; port register
+       distance 35.2 ps, slew 17 pins on one net (extracted)
+     - 5,520 nets changed, 2,708 cells added
 
 Stage times
 -----------

@@ -53,6 +53,23 @@ not signed off.** Each open item is listed under What is open with its
 figure and cause, and in signoff/pending. The port skew row was added
 after run 21, since that item passed in run 20.
 
+## Since release 1.0
+
+Commit `6c98f7d` adds two steps to the ECO stage, both before its timing
+repair. Registers on port paths move between nets of their own buffered
+clock subtree toward the mean core_clk arrival, from which the port
+budgets count (`flow/eco_port_clock.tcl`), and each net at 85% of the
+320 ps slew limit on the routed extraction gets a buffer beside its driver.
+Run 22 (`runs/22_eco_port_clock_slew.rst`) ran that ECO stage on run 21's
+route-stage database, so it is not a release run. On the flow's own
+extraction after its route, the largest port register distance from the
+mean is 35.2 ps (44.4 allowed; 46.2 ps at sign-off in run 21), and 17 pins
+on one net stay over the slew limit (330.2 ps worst; 36 pins in run 21).
+The net left over is one that `repair_design` had buffered on its
+estimates, so the ECO's `repair_design` now takes the 20% margin of the
+earlier repairs; that change has not been routed yet. The table below
+stays that of run 21 until a release run replaces it.
+
 ## Targets and results
 
 The figures come from run 21, the release run of commit `5cf1c23`. SRAM
@@ -122,14 +139,19 @@ Closed:
 Open:
 
 - core_clk port skew: 46.2 ps against 44.4 at one of 143 port registers
-  (`u_group_b0/g_lane[2].u_former/run_length[13]`, clocked 46 ps after the
-  mean at the slow corner). It passed in run 20, and it comes from the
-  spread of lane group B0 (95.6 ps on its own).
+  in run 21 (`u_group_b0/g_lane[2].u_former/run_length[13]`, the head of a
+  scan chain, clocked 46 ps after the mean at the slow corner). The ECO
+  now moves port register clocks toward the mean: 35.2 ps on the flow's
+  extraction in run 22, which a sign-off run of a release build has still
+  to confirm.
 - Pin slew: 20 pins over 320 ps at the slow corner (368.9 ps worst) and 16
-  at the fast corner, at flop outputs and the pins that they drive in the
-  lane groups and the rule region. The ECO repairs slew on the estimates
-  of the changed nets (14 pins over), and its whole route moves every
-  net's RC (36 over on the flow's extraction).
+  at the fast corner in run 21, at flop outputs and the pins that they
+  drive. `repair_design` sizes its repeaters on placement estimates and
+  left them; the ECO now buffers every net at 85% of the limit on the
+  extracted wires, and 17 pins of one net that `repair_design` had
+  buffered were left after run 22's route (330.2 ps on the flow's
+  extraction). The 20% margin now given to that `repair_design` is not yet
+  routed.
 - The core clock misses its insertion and skew limits on the routed
   layout (449.7 ps largest, 379.6 ps mean, and 115.4 ps, against 350 and
   80, in run 21). Four tree structures were tried (runs 07, 11, 13); eight
@@ -138,7 +160,9 @@ Open:
 - The router's peak memory is 47.8 GB against the 38 GB aim, in the route
   stage and again in the ECO's whole route, and the machine swaps 8 to
   13 GB during both. Neither fewer malloc arenas nor the jemalloc
-  allocator lowered it (run 20).
+  allocator lowered it (run 20), nor 8 threads in place of 12 (47.7 GB,
+  and 24 min slower with swapping, run 22): the router holds about 41 GB
+  once its first pass has covered the block.
 - Run time: the whole `make signoff` of run 21 took 5 h 39 min against the
   5-hour aim (synthesis to GDS 3 h 43 min, sign-off 1 h 56 min). Ending the
   route stage after its first pass saved 22 min there, but swapping made
