@@ -130,4 +130,29 @@ reach: the one net left over 320 ps is one that ``repair_design`` itself
 had buffered, so the step saw it on the placement estimate (under
 272 ps) and not on wires. ``repair_design`` in the ECO now takes the
 20% slew and capacitance margin that the earlier repairs use (commit
-after ``6c98f7d``); that change has not been through a route yet.
+``cf30792``); that change has not been through a route yet. On run 21's
+pass-0 extraction it repairs 124 nets where it repaired 20, and leaves
+19 nets at 85% of the limit for the extracted-wire step (62 before).
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - ECO repair, with the port register session (4 min 6 s)
+     - 18 min 9 s
+   * - ECO route, a whole route at 8 threads
+     - 2 h 3 min 38 s
+   * - ECO extraction and report, with the port register session after the
+       route (6 min 33 s)
+     - 20 min 29 s
+   * - threshold swap (2 cells to SLVT, setup +2.8 to +5.4 ps)
+     - 8 min 41 s
+   * - fill, final views and GDS
+     - 1 min 16 s
+
+Test sessions ran beside the ECO report and the swap stage, so their times
+are a few minutes long.

@@ -39,8 +39,9 @@ Release 1.0 is commit `5cf1c23`, marked by the annotated tag `v1.0`. Run
 21 (`runs/21_release.rst`) is its `make signoff` from a clean checkout
 with `build/` empty: synthesis to GDS in 3 h 43 min, then the full
 `signoff run` in 1 h 56 min, with the own checks beside it. Commits
-after `5cf1c23` change only comments, documents, run records and the
-pending list.
+after `5cf1c23` up to `dd799c3` change only comments, documents, run
+records and the pending list; the ECO stage changes from `6c98f7d` on are
+described below.
 
 Sign-off ended with `SIGNOFF FAIL`: 26 groups pass, `clocks` fails on
 core_clk port skew (46.2 ps against 44.4 at 1 of 143 port registers, in
@@ -67,7 +68,7 @@ mean is 35.2 ps (44.4 allowed; 46.2 ps at sign-off in run 21), and 17 pins
 on one net stay over the slew limit (330.2 ps worst; 36 pins in run 21).
 The net left over is one that `repair_design` had buffered on its
 estimates, so the ECO's `repair_design` now takes the 20% margin of the
-earlier repairs; that change has not been routed yet. The table below
+earlier repairs (`cf30792`); that change has not been routed yet. The table below
 stays that of run 21 until a release run replaces it.
 
 ## Targets and results
