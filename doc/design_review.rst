@@ -281,9 +281,9 @@ from a review of the revised clock plan.
        and the pins they drive, which ``repair_design`` had judged on
        placement estimates. Run 22, the ECO on run 21's route: every net at
        85% of the limit on the extracted wires gets a buffer beside its
-       driver, and 17 pins of one net that ``repair_design`` had buffered
-       stay over after the route (330.2 ps, flow's extraction). Open in
-       signoff/pending.
+       driver; sign-off passes slew at the slow and typical corners, and
+       17 pins of one net that ``repair_design`` had buffered stay over at
+       the fast corner (330.2 ps). Open in signoff/pending.
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.

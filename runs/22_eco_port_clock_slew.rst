@@ -156,3 +156,28 @@ Stage times
 
 Test sessions ran beside the ECO report and the swap stage, so their times
 are a few minutes long.
+
+Sign-off
+--------
+
+``signoff run`` at 14 cores started on the final database at 06:09, with
+no own check beside it. What it had printed when this record was written
+(1 h 14 min in):
+
+::
+
+    PASS  lock, size, design, structure, bench (18 of 18), coverage, lvs (7 of 7),
+          equiv (6 of 6), placement, mutants, drc, grid, gatesim (24 of 24), rtl,
+          crossings, power, parasitics, corners
+    OPEN  electrical   11 of 13 items passed, 3946 s
+            fail slew/func/FF: 17 pins over; worst u_rules/g_lane[4].u_lane/_2709_/A2 0.3302 ns (at most 0.32), u_rules/g_lane[4].u_lane/_2708_/B 0.3301 ns (at most 0.32) [open: ...]
+            fail slew/shift/FF: 17 pins over; worst u_rules/g_lane[4].u_lane/_2709_/A2 0.3302 ns (at most 0.32) [open: ...]
+    PASS  slack        39 of 39 items passed, 3950 s
+
+Slew now passes at the slow and typical corners (20 pins over at the slow
+corner in run 21), and the 17 pins at the fast corner are the one net
+that the flow's extraction showed, 10.2 ps over. Setup and hold pass at
+every corner in both modes. The ``clocks`` group, which holds port skew
+(1 h 46 min in run 21), and ``routing``, ``ir``, ``sdc``, ``exceptions``
+and ``constrained`` had not reported; their results are not known from
+this run.

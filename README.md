@@ -64,8 +64,13 @@ budgets count (`flow/eco_port_clock.tcl`), and each net at 85% of the
 Run 22 (`runs/22_eco_port_clock_slew.rst`) ran that ECO stage on run 21's
 route-stage database, so it is not a release run. On the flow's own
 extraction after its route, the largest port register distance from the
-mean is 35.2 ps (44.4 allowed; 46.2 ps at sign-off in run 21), and 17 pins
-on one net stay over the slew limit (330.2 ps worst; 36 pins in run 21).
+mean is 35.2 ps (44.4 allowed; 46.2 ps at sign-off in run 21). Its
+sign-off run passed setup and hold at every corner in both modes, LVS,
+DRC and the other layout groups that reported before this commit, and
+slew at the slow and typical corners (20 pins over at the slow corner in
+run 21); 17 pins of one net in the rule region stay over at the fast
+corner (330.2 ps). Its `clocks` group, which judges port skew, had not
+reported.
 The net left over is one that `repair_design` had buffered on its
 estimates, so the ECO's `repair_design` now takes the 20% margin of the
 earlier repairs (`cf30792`); that change has not been routed yet. The table below
@@ -149,10 +154,10 @@ Open:
   at the fast corner in run 21, at flop outputs and the pins that they
   drive. `repair_design` sizes its repeaters on placement estimates and
   left them; the ECO now buffers every net at 85% of the limit on the
-  extracted wires, and 17 pins of one net that `repair_design` had
-  buffered were left after run 22's route (330.2 ps on the flow's
-  extraction). The 20% margin now given to that `repair_design` is not yet
-  routed.
+  extracted wires. In run 22 sign-off passes slew at the slow and typical
+  corners, and 17 pins of one net that `repair_design` had buffered stay
+  over at the fast corner (330.2 ps). The 20% margin now given to that
+  `repair_design` is not yet routed.
 - The core clock misses its insertion and skew limits on the routed
   layout (449.7 ps largest, 379.6 ps mean, and 115.4 ps, against 350 and
   80, in run 21). Four tree structures were tried (runs 07, 11, 13); eight
