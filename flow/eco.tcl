@@ -120,8 +120,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # (375 ps against 320 after repair_design in run 21, and 20 pins over at
 # sign-off). Each net that reaches 85% of the limit on the extracted
 # wires gets a buffer beside its driver, so that the driver sees a short
-# stub; where a buffer drives it already, a weak one is made stronger. The margin covers the whole route that
-# follows, which moved single pins from under 300 ps to 323 ps in run 21.
+# stub; where a buffer drives it already, a weak one is made stronger, and
+# a strong one hands its far loads to a buffer of their own. The margin
+# covers the whole route that follows, which moved single pins from under
+# 300 ps to 323 ps in run 21.
 # The constraints set no slew limit of their own, so the cells' Liberty
 # limit (320 ps) binds; a design limit, once set, can only be raised again,
 # so it is set far above that afterwards.
@@ -149,6 +151,8 @@ if {$slew_lines == 0} {
 }
 set slew_buffers 0
 set slew_resized 0
+set slew_split 0
+set slew_far_distance 10.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach net_name [dict keys $slew_nets] {
     set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
@@ -160,13 +164,38 @@ foreach net_name [dict keys $slew_nets] {
     set master [get_property $cell ref_name]
     if {[string match "BUF*" $master]} {
         # A buffer already drives the net: a weak one becomes a BUFx4f of
-        # its threshold voltage, and a strong one stays
+        # its threshold voltage
         if {[regexp {^BUFx(2|3)_ASAP7_75t_(\w+)$} $master -> size vt]} {
             replace_cell $cell BUFx4f_ASAP7_75t_$vt
             incr slew_resized
-        } else {
-            puts "eco: slew net $net_name is driven by $master, which stays"
+            continue
         }
+        # A strong buffer whose loads sit far from it: its wire, not its
+        # drive, sets the slew (a BUFx6f 20 um from 27 of its 28 loads
+        # left them at 336 ps after the route of run 23). The far loads
+        # get a buffer of their own at their centroid, so that the long
+        # wire carries one load.
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set far_pins {}
+        set far_x 0.0
+        set far_y 0.0
+        foreach load [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $slew_far_distance * $dbu} {
+                lappend far_pins $load
+                set far_x [expr {$far_x + $lx}]
+                set far_y [expr {$far_y + $ly}]
+            }
+        }
+        if {[llength $far_pins] == 0} {
+            puts "eco: slew net $net_name is driven by $master with every load within $slew_far_distance um; it stays"
+            continue
+        }
+        set count [llength $far_pins]
+        insert_buffer -net $net_name -load_pins $far_pins -buffer_cell BUFx4f_ASAP7_75t_L \
+            -location [list [expr {$far_x / $count / $dbu}] [expr {$far_y / $count / $dbu}]] -buffer_name eco_slew_far_
+        puts "eco: slew net $net_name is driven by $master; $count loads over $slew_far_distance um away get a buffer at their centroid"
+        incr slew_split
         continue
     }
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
@@ -174,7 +203,7 @@ foreach net_name [dict keys $slew_nets] {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_
     incr slew_buffers
 }
-puts "eco: nets at [expr {round($slew_fraction * 100)}]% of the slew limit on extracted wires: [dict size $slew_nets], buffered beside the driver: $slew_buffers, driving buffers made stronger: $slew_resized"
+puts "eco: nets at [expr {round($slew_fraction * 100)}]% of the slew limit on extracted wires: [dict size $slew_nets], buffered beside the driver: $slew_buffers, driving buffers made stronger: $slew_resized, far loads of a strong buffer split off: $slew_split"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 progress "repair_design"
 
