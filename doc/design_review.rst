@@ -283,7 +283,10 @@ from a review of the revised clock plan.
        85% of the limit on the extracted wires gets a buffer beside its
        driver; sign-off passes slew at the slow and typical corners, and
        17 pins of one net that ``repair_design`` had buffered stay over at
-       the fast corner (330.2 ps). Open in signoff/pending.
+       the fast corner (330.2 ps). Run 23, the release run: 16 to 20 pins
+       of one event-region net that a ``BUFx6f`` drives from 20 um away
+       (336.5 ps), which the ECO's slew step had left; ``75cd0d2`` splits
+       such a net, not yet routed. Open in signoff/pending.
    * - C7
      - Detailed routing took 2 h 57 min and 46 GB of the 47 GB on the machine,
        so a whole sign-off build took about 6 hours.
@@ -299,7 +302,10 @@ from a review of the revised clock plan.
        and the ECO's whole route took 1 h 39 min, both at 47.8 GB with 8 to
        13 GB in swap; synthesis to GDS 3 h 43 min, sign-off 1 h 56 min.
        Run 22: the ECO's whole route at 8 threads peaked at 47.7 GB and
-       took 2 h 3 min, so the router's memory does not follow its threads
+       took 2 h 3 min, so the router's memory does not follow its threads.
+       Run 23, the release run: route stage 23 min, ECO route 1 h 6 min,
+       both at 47.7 GB; ``make signoff`` 4 h 47 min, under the 5-hour aim.
+       The memory aim stays open.
    * - C8
      - No post-route repair existed, so every late violation needed a new
        route.
@@ -324,7 +330,12 @@ from a review of the revised clock plan.
        ``slack`` passes 39 of 39 items. Run 22 adds port register clock
        moves toward the mean arrival (largest distance 44.8 to 35.2 ps,
        flow's extraction) and slew buffers on extracted wires (36 to 17
-       pins over after the route).
+       pins over after the route). Run 23, the release run: 2,944 cells
+       added, setup -18.5 to +6.0 ps after the swap, fast hold -37.0 to
+       +0.6 ps, sign-off ``slack`` 39 of 39 and port skew 37.2 ps against
+       44.4. The ECO now also gives a register clock pin over 60 ps of slew
+       a clock buffer near it (a synchronizer flop 95 um from its leaf
+       buffer read 71.2 ps at sign-off), not yet routed.
    * - C9
      - Five functional cases had no test: a short core reset across an APB
        transfer, a former's two record registers full, a cut-short block

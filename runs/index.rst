@@ -240,14 +240,29 @@ the detailed router's count.
      - ECO's route 0 after pass 5 in 2 h 3 min, peak 47.7 GB; port register
        distance 35.2 ps, slew 17 pins on one net (extracted)
      - 5,520 nets changed, 2,708 cells added
+   * - 23 release run
+     - f9ec805
+     - make signoff from a clean checkout: to GDS, sign-off run, own
+       checks
+     - -0.1 at global route; -18.5 on the pass-0 route, +6.0 after the
+       ECO and swap (extracted); sign-off +6.0
+     - 0
+     - +0.6 fast after the ECO (extracted); sign-off +0.6 fast, +9.5
+       typical
+     - 0 (1,630,451 um)
+     - route stage pass 0 only (53,227); ECO's route 0 after pass 5 in
+       1 h 6 min; sign-off FAIL on one register clock pin's slew (71.2 ps)
+       and a stale pending row, slew open on one net (336.5 ps); port skew
+       passes (37.2 ps); make signoff 4 h 47 min
+     - 150,950 cells
 
 Stage times
 -----------
 
-Wall time of each stage in run 21, the release run: the whole ``make
+Wall time of each stage in run 23, the release run: the whole ``make
 signoff`` from a clean checkout, at 6 threads (``NUM_CORES``), with
 detailed routing, the ECO and the swap at 12 (``ROUTE_CORES``) and sign-off
-at 14 (``SIGNOFF_CORES``).
+at 14 (``SIGNOFF_CORES``). Run 21's times are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -255,39 +270,48 @@ at 14 (``SIGNOFF_CORES``).
    * - Stage
      - Time
    * - synthesis
-     - 1 min 0 s
+     - 1 min 10 s (1 min 0 s)
    * - floorplan, grid, scan flops
-     - 1 min 37 s
+     - 1 min 56 s (1 min 37 s)
    * - global placement and pins
-     - 4 min 49 s
+     - 5 min 33 s (4 min 49 s)
    * - scan stitching
-     - 9 s
+     - 8 s (9 s)
    * - repair and detailed placement
-     - 2 min 16 s
+     - 2 min 21 s (2 min 16 s)
    * - clock stage (tree, then setup repair)
-     - 6 min 9 s
+     - 6 min 25 s (6 min 9 s)
    * - hold repair, shift session then functional session, three corners
-     - 2 min 35 s and 11 min 32 s
+     - 2 min 40 s and 12 min 13 s (2 min 35 s and 11 min 32 s)
    * - global route with two repair rounds and antennas
-     - 20 min 16 s
+     - 17 min 31 s (20 min 16 s)
    * - detailed route, pass 0 only
-     - 41 min 45 s, peak 47.8 GB (run 17, all passes: 64 min)
+     - 23 min 24 s, peak 47.7 GB (41 min 45 s, 47.8 GB)
    * - ECO repair
-     - 14 min 33 s
+     - 14 min 56 s (14 min 33 s)
    * - ECO route, a whole route in a session of its own
-     - 1 h 39 min 25 s, peak 47.8 GB (run 20: 1 h 19 min)
+     - 1 h 6 min 26 s, peak 47.7 GB (1 h 39 min 25 s, 47.8 GB)
    * - ECO extraction and report
-     - 9 min 45 s
+     - 12 min 1 s (9 min 45 s)
    * - threshold swap
-     - 6 min 1 s
+     - 5 min 1 s (6 min 1 s)
    * - fill, final views and GDS
-     - 48 s
+     - 46 s (48 s)
    * - synthesis to GDS
-     - 3 h 42 min 39 s
+     - 2 h 52 min 31 s (3 h 42 min 39 s)
    * - full sign-off run
-     - 1 h 56 min (14 cores)
+     - 1 h 54 min 33 s, 14 cores (1 h 56 min)
+   * - whole ``make signoff`` to the sign-off verdict
+     - 4 h 47 min 4 s (5 h 39 min)
 
-Both route sessions swapped (8 to 13 GB in swap at 46 to 47.8 GB), and
+The route passes of run 23 ran at about the speed of run 20's: pass 0
+took 17 min 16 s in the route stage and 17 min 45 s in the ECO's route,
+against 31 and 29 min in run 21. Both runs peaked at 47.7 to 47.8 GB, and
+run 23 held 8 to 12 GB in swap during the ECO's route as well, so what
+slowed run 21's passes is not shown; nothing but a one-minute database
+query ran beside run 23's routes.
+
+In run 21 both route sessions swapped (8 to 13 GB in swap at 46 to 47.8 GB), and
 their first two passes ran 40 to 50% longer than the same passes in run
 20, so the route stage's shorter run (pass 0 only) was mostly lost again.
 
