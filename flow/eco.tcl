@@ -204,6 +204,56 @@ foreach net_name [dict keys $slew_nets] {
     incr slew_buffers
 }
 puts "eco: nets at [expr {round($slew_fraction * 100)}]% of the slew limit on extracted wires: [dict size $slew_nets], buffered beside the driver: $slew_buffers, driving buffers made stronger: $slew_resized, far loads of a strong buffer split off: $slew_split"
+
+# Register clock pins. Sign-off holds every register clock pin within 60 ps
+# of slew at the typical corner. In run 23 the first stage of a read
+# pointer synchronizer in lane group B1 sat 95 um from the leaf buffer of
+# its receive clock tree, whose other loads stand within 20 um of it, and
+# read 71.2 ps there (53.5 ps in run 21, on another route of the same
+# tree); on the pass-0 extraction it read 76.0 ps at the slow corner, and
+# no other register clock pin read over 56.5 ps. A register clock pin over
+# 60 ps at the slow corner (the typical corner reads lower) gets a clock
+# buffer at the centroid of the leaf net's loads that stand over 30 um from
+# the leaf buffer, so that the long wire carries one load. Hold repair
+# follows, on the new arrivals.
+set clock_slew_limit 60.0
+set clock_far_distance 30.0
+set clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+}
+set clock_split 0
+foreach net_name [dict keys $clock_nets] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+        puts "eco: clock slew net $net_name is driven by a port; it stays"
+        continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    set far_pins {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+        if {abs($lx - $x) + abs($ly - $y) > $clock_far_distance * $dbu} {
+            lappend far_pins $load
+            set far_x [expr {$far_x + $lx}]
+            set far_y [expr {$far_y + $ly}]
+        }
+    }
+    if {[llength $far_pins] == 0} {
+        puts "eco: clock slew net $net_name has every load within $clock_far_distance um of its driver; it stays"
+        continue
+    }
+    set count [llength $far_pins]
+    insert_buffer -net $net_name -load_pins $far_pins -buffer_cell BUFx6f_ASAP7_75t_SL \
+        -location [list [expr {$far_x / $count / $dbu}] [expr {$far_y / $count / $dbu}]] -buffer_name eco_clock_far_
+    puts "eco: clock slew net $net_name: $count loads over $clock_far_distance um from its driver get a clock buffer at their centroid"
+    incr clock_split
+}
+puts "eco: register clock pins over $clock_slew_limit ps on extracted wires lie on [dict size $clock_nets] nets, far loads split off on $clock_split"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 progress "repair_design"
 
