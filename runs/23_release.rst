@@ -231,7 +231,11 @@ Causes
   tree. On this run's pass-0 extraction it read 76.0 ps at the slow corner
   and no other register clock pin read over 56.5 ps. The ECO now gives a
   register clock pin over 60 ps at the slow corner a clock buffer at the
-  centroid of its leaf net's loads over 30 um from the leaf buffer.
+  centroid of its leaf net's loads over 30 um from the leaf buffer
+  (``fada7b8``). Its repair stage, run on this run's pass-0 route with
+  ``75cd0d2``, splits that one net and the slew net, and reads setup
+  +10.0 ps, fast hold +12.0 ps and 0 slew violations on estimates; it has
+  not been routed.
 - On the flow's extraction of the final database, eleven regional gate
   clones of lane group B0 and the rule region on one H-tree leaf
   (``clk_tree_44``, a BUFx24 at (157.1, 63.5) driving clones at x = 180

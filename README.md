@@ -84,12 +84,15 @@ through a route:
   strong buffer gets a second buffer at the centroid of its loads over
   10 um away. On run 23's pass-0 route the repaired netlist then reads 0
   slew violations on estimates (26 before), with setup and hold as before.
-- The commit after it: a register clock pin over 60 ps at the slow corner
-  on the extraction gets a clock buffer at the centroid of the leaf net's
-  loads over 30 um from the leaf buffer. On run 23's pass-0 route that is
-  the one synchronizer flop that sign-off found, 95 um from its leaf
-  buffer (76.0 ps at the slow corner there; no other register clock pin
-  over 56.5 ps).
+- `fada7b8`: a register clock pin over 60 ps at the slow corner on the
+  extraction gets a clock buffer at the centroid of the leaf net's loads
+  over 30 um from the leaf buffer. On run 23's pass-0 route that is the
+  one synchronizer flop that sign-off found, 95 um from its leaf buffer
+  (76.0 ps at the slow corner there; no other register clock pin over
+  56.5 ps); with both changes the repaired netlist reads setup +10.0 ps
+  and fast hold +12.0 ps on estimates, as in run 23.
+
+Both misses are in signoff/pending until a release run shows them passing.
 
 The table below gives run 23's figures.
 
