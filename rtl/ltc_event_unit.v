@@ -401,8 +401,12 @@ module ltc_event_unit #(
             wire [9:0]  saturated_count = merged_count[10] ? 10'd1023 : merged_count[9:0];
             wire [6:0]  lowest_rule = (in_rule < held_rule) ? in_rule : held_rule;
 
+            // Keep the earlier timestamp, compared modulo 2^24 since the counter wraps
+            wire [23:0] time_ahead = in_time - held_time;
+            wire [23:0] earliest_time = time_ahead[23] ? in_time : held_time;
+
             wire [51:0] incoming = {in_mask, in_rule, in_count, in_state, in_time};
-            wire [51:0] merged = {held_mask | in_mask, lowest_rule, saturated_count, in_state, held_time};
+            wire [51:0] merged = {held_mask | in_mask, lowest_rule, saturated_count, in_state, earliest_time};
 
             always @(*) begin
                 pending_leave[d] = chosen & pending_valid[d];

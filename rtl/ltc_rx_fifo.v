@@ -45,8 +45,21 @@ module ltc_rx_fifo (
         .q   (read_gray_rx)
     );
 
+    // The synchronized read pointer is stale after a hold until the read
+    // side's cleared pointer has crossed: a short receive reset clears the
+    // write pointer before it. Full is judged only once the crossed read
+    // pointer has read 0 since the hold.
+    reg         read_cleared;
+
+    always @(posedge rx_clk) begin
+        if (write_hold)
+            read_cleared <= 1'b0;
+        else if (read_gray_rx == 4'd0)
+            read_cleared <= 1'b1;
+    end
+
     // Full when the pointers differ in the wrap bits only
-    assign full = (write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]});
+    assign full = read_cleared & (write_gray == {~read_gray_rx[3:2], read_gray_rx[1:0]});
     assign write_offered = write_valid & write_armed & ~write_hold;
     assign write_accept = write_offered & ~full;
     assign write_pointer_next = write_pointer + 4'd1;
