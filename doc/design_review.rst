@@ -345,9 +345,12 @@ from a review of the revised clock plan.
      - Each case has a directed test. The short reset hung a transfer, and
        the core now holds a reset notice until the APB request falls.
        Bursts reached 18 cycles, and a set that would wait more than six
-       cycles for its window is now dropped and counted.
+       cycles for its window is now dropped and counted. A dropped set gets
+       no check and no event, so the bound is missed for it: 117 of the
+       1,152 sets of the burst test (pending).
      - ``reset_short``, ``record_pair``, ``record_skew``, ``cut_short``,
-       ``run_exact``, ``rearm_flush``, ``burst`` (burst latency 16)
+       ``run_exact``, ``rearm_flush``, ``burst`` (16 cycles for every set
+       presented, 117 sets dropped)
    * - C10
      - Mutants of the clock gates' wake terms survive.
      - minor

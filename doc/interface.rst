@@ -63,7 +63,9 @@ Ports
      - 16
      - ``rxa_clk``
      - bits 2 *i* + 1 to 2 *i* hold the sync header of lane *i*, read with
-       ``block_start``
+       ``block_start``. Bit 2 *i* + 1 holds H0, the first sync header bit on
+       the lane, and bit 2 *i* holds H1, so an ordered set block (01b in the
+       PCI Express notation) reads 10 here and a data block 01.
    * - ``rxa_valid``
      - in
      - 8
@@ -193,8 +195,9 @@ listed read 0 and ignore writes. Read-only registers refuse writes.
      - ``STATUS``
      - RO
      - 0
-     - bits 3 to 0 lane group clocks open (A0, A1, B0, B1), bit 4 rule region
-       clock open, bits 10 to 8 LTSSM state A, bits 14 to 12 LTSSM state B
+     - bits 3 to 0 lane group clocks open (bit 0 lane group A0, A lanes 0 to
+       3, bit 1 A1, A lanes 4 to 7, bit 2 B0, B lanes 0 to 3, bit 3 B1, B
+       lanes 4 to 7), bit 4 rule region clock open, bits 10 to 8 LTSSM state A, bits 14 to 12 LTSSM state B
    * - ``0x000C``
      - ``CROSS_K``
      - RW
@@ -369,16 +372,26 @@ Conflicts and priorities
    * - a new summary while the direction's pending summary waits
      - merged into it, as described in the *Anatase-LTC specification*,
        Summary and detail events
+   * - a new summary in the cycle in which the direction's pending summary
+       moves to the stream register
+     - becomes the next pending summary
    * - a set arriving while its rule lane queue is full
-     - the set is dropped, counted in ``SET_DROPS`` and flagged in the next
-       event, but its history record is still written
+     - the set is dropped and counted in ``SET_DROPS``, and its history
+       record is still written. The drop is flagged in the first event
+       presented from the sixth cycle after the set's last word left its
+       FIFO.
    * - a detail event whose holder is full, or with the queue full
-     - dropped, counted in ``DETAIL_DROPS`` and flagged in the next event
+     - dropped and counted in ``DETAIL_DROPS``. The drop is flagged in the
+       first event presented from the fourth cycle after the phase that
+       evaluated the rule slot, or from the fifth when the queue was full.
    * - ``evt_ready`` low
      - the presented event holds, new summaries merge, and detail events
        fill the queue and then drop
    * - arming while the direction still flushes or closes
      - takes effect at once
+   * - a disarm or a ``TIMEOUT`` write in the cycle in which a timeout falls
+       due
+     - the timeout may or may not be reported, and at most once
 
 Resets
 ------

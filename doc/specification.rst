@@ -167,7 +167,9 @@ with byte 0 in bits 7 to 0. The decoder classifies a block as follows.
      - malformed
      - any other first word, a SKP with no ``E1`` in six words, or a new
        ``block_start`` before the block has ended
-     - as received
+     - four words for an unrecognized first word (fewer when a new
+       ``block_start`` cuts it), six for a SKP set with no ``E1``, the words
+       received for a block cut short
 
 A SKP set holds 4 to 20 SKP symbols (``AA``) followed by the SKP end symbol
 (``E1``) and three more symbols, so it is 8 to 24 symbols long and always
@@ -178,7 +180,8 @@ decoded normally.
 
 Each finished block becomes a set record. Its timestamp is the value of the
 core timestamp counter in the cycle in which the block's last word left the
-FIFO. The record holds sixteen fields of eight bits. Fields 1 to 11, 14 and
+FIFO. A block cut short is stamped in the cycle in which the word that cut
+it left the FIFO. The record holds sixteen fields of eight bits. Fields 1 to 11, 14 and
 15 are zero for all types other than TS1 and TS2.
 
 .. list-table::
@@ -215,7 +218,8 @@ FIFO. The record holds sixteen fields of eight bits. Fields 1 to 11, 14 and
        reject coefficients (symbol 9 bit 6), bits 7 to 5 zero
    * - 12
      - identical count: the number of identical consecutive sets, this one
-       included, saturating at 255
+       included, saturating at 255. It restarts at 1 with the first set
+       after an arm.
    * - 13
      - length of the set in words
    * - 14
@@ -237,9 +241,10 @@ A run is a sequence of identical sets, with SKP and EIEOS sets left out. A
 run ends when a set that is not identical arrives, and the former then
 raises its record flag with the 128-bit history record of the run that
 ended. The flag stays up, and the record stays unchanged, until the bank
-takes it. Runs end at most once every four cycles, because each set that
-can end a run is four words long, and the bank normally takes a record
-before the next run ends. When a run ends while the flag is still up, the
+takes it. Most sets that end a run are four words long, so runs end at most
+once every four cycles and the bank normally takes a record before the next
+run ends. A block cut short can end a run two words (two or three core
+cycles) after the previous end. When a run ends while the flag is still up, the
 new record waits in a second register, the flag stays up, and the bank
 takes the two records in order.
 
@@ -321,12 +326,13 @@ sixteen lanes read the descriptor of engine *e* from one shared four-way
 multiplexer, so the table is read once a phase, not once a lane. Each set
 therefore gets all ``4 * RULE_ENGINES`` checks in one window.
 
-Up to two sets can end within one window, because a SKP set can be two
-words long. The queue absorbs the second. A set is dropped when it would
+Two sets can end within one window when the second is a two-word SKP set
+or a block cut short. The queue absorbs the second. A set is dropped when it would
 wait more than six cycles for its window. This happens when it arrives while
 two sets wait, or in phase 1 while one set waits. A dropped set is counted
-in the ``SET_DROPS`` counter of its direction and flagged in the next event
-that leaves the block.
+in the ``SET_DROPS`` counter of its direction. The drop is flagged in the
+first event presented from the sixth cycle after the dropped set's last
+word left its FIFO.
 
 Shadow LTSSM and qualifying state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,13 +402,18 @@ Each direction has a timeout. The LTSSM counts the core cycles it spends in
 one state. In Polling.Active, Polling.Configuration, Configuration, Recovery
 and Recovery.Equalization, a count that reaches ``TIMEOUT`` x 256 raises a
 timeout violation (rule code 67) once for that stay in the state. You
-disable timeouts by setting ``TIMEOUT`` to 0.
+disable timeouts by setting ``TIMEOUT`` to 0. While a direction is
+disarmed, its timer stops and its LTSSM keeps its state until the next arm
+puts it in Detect. A ``TIMEOUT`` write applies from the direction's next
+state change. Its effect on the current stay is not defined.
 
 Cross-lane checker
 ~~~~~~~~~~~~~~~~~~
 
-Each direction has a cross-lane checker. It compares the lanes' current
-runs once a window, and only when every lane of the direction is in a run
+Each direction has a cross-lane checker. Once a window it compares, for
+each lane, the last TS1 or TS2 set that its rule lane has taken up to the
+window (a dropped set does not count, SKP and EIEOS sets are skipped, and
+any other type ends the run), and only when every lane of the direction is in a run
 of TS1 or TS2 sets whose identical count is at least ``K`` (the
 ``CROSS_K`` register, default 4). You must set ``K`` so that it exceeds the
 lane-to-lane skew, counted in sets, by one. Runs are compared rather than
@@ -437,9 +448,10 @@ The rule lanes of a direction report each window to the summary former. At
 the end of a window with at least one violation (rule slots, cross-lane
 checks or timeout), the direction forms one summary event. It carries the
 mask of lanes with a violation, the lowest violated rule code, the number of
-violated checks (saturating at 1023), the LTSSM state, and the window
-timestamp. The window timestamp is the earliest timestamp among the sets
-taken in that window, or the current timestamp when the window took none.
+violated checks (saturating at 1023), the LTSSM state after the window's
+transition, and the window timestamp. The window timestamp is the earliest
+timestamp among the sets taken in that window, or the counter value in the
+window's second cycle when the window took none.
 
 Every violated rule slot also gives one detail event, with the mask of the
 direction's lanes that violated it, the field value (field AND mask) of the
@@ -464,8 +476,10 @@ holders in that order take ports 0 to 3. No port idles while a holder
 waits, whatever the alignment of the sets of the two directions to the
 windows. Neither direction is served first, and a full holder waits at most
 ``RULE_ENGINES / 2 - 1`` cycles. A detail event that finds its holder still
-full and not draining, or the queue full, is dropped, counted in
-``DETAIL_DROPS`` and flagged in the next event that leaves. Detail events
+full and not draining, or the queue full, is dropped and counted in
+``DETAIL_DROPS``. The drop is flagged in the first event presented from the
+fourth cycle after the phase that evaluated the rule slot, or from the fifth
+when the queue was full. Detail events
 are not ordered. Each carries its rule slot, lane mask and window
 timestamp.
 
@@ -498,21 +512,27 @@ taken at once.
    * - worst first set
      - 12
 
-Two sets can end in one window only when the second is a two-word SKP. The
-second set then waits at most 5 cycles for its window, which gives 14, or 15
+Two sets can end in one window only when the second is a two-word SKP set
+or a block cut short. The second set then waits at most 5 cycles for its window, which gives 14, or 15
 when the summary of the other direction goes first. The testbench prints
 the worst latency it measures as ``FIGURE event_latency_cycles``.
 
-The bound holds for every set that the rule lane takes, bursts of short
-sets included. A set that arrives while one set waits is taken at most
-six cycles later, which gives at most 15 cycles, or 16 when the other
-direction's summary goes first. A burst of short sets (SKP sets back to
-back, or blocks cut short by the next block start) would make a third set
-wait longer. That set is dropped and counted instead. Four-word sets with
-at most one short SKP set between two of them do not meet the drop rule.
-Because a transmitter schedules SKP sets 370 to 375 blocks apart, bursts
-come mainly from malformed traffic. The testbench measures them separately
-as ``FIGURE burst_latency_cycles``.
+The bound holds for every set that the rule lane takes. A set that arrives
+while one set waits is taken at most six cycles later, which gives at most
+15 cycles, or 16 when the other direction's summary goes first. A burst of
+short sets (SKP sets back to back, or blocks cut short by the next block
+start) would make a third set wait longer. That set is dropped and counted
+in ``SET_DROPS`` instead. It gets no check and no event, so the bound is
+missed for it. A rule lane takes one set a window, which at one receive
+word a nanosecond is one set per 3.56 words. A lane keeps up while no two
+short sets come in a row and its sets average at least 3.56 words (a
+two-word SKP set after every fourth four-word set at most). Denser short
+sets, such as a two-word SKP set after every four-word set, fill the queue,
+and sets are dropped while they last. Because a transmitter schedules SKP
+sets 370 to 375 blocks apart, bursts come mainly from malformed traffic.
+The testbench measures them separately as ``FIGURE burst_latency_cycles``,
+which takes 65535 when a set of the bursts is dropped, and prints the
+number of dropped sets as ``FIGURE burst_set_drops``.
 
 History bank
 ~~~~~~~~~~~~

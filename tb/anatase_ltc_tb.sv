@@ -195,6 +195,8 @@ module anatase_ltc_tb;
   bit stalled = 0;
   int worst_latency = -1;
   int worst_burst_latency = -1;
+  int burst_sets = 0;
+  int burst_sets_dropped = 0;
   bit latency_on = 1;
   bit burst_on = 0;
   int events_taken = 0;
@@ -556,9 +558,12 @@ module anatase_ltc_tb;
       $display("FIGURE event_latency_cycles %0d", worst_latency);
       if (worst_latency > 16) fail($sformatf("summary latency %0d exceeds 16 cycles", worst_latency));
     end
+    // A dropped set never gets an event, so the burst figure takes 65535, the
+    // bench's value for no event, whenever a set of the bursts was dropped
     if (worst_burst_latency >= 0) begin
-      $display("FIGURE burst_latency_cycles %0d", worst_burst_latency);
       if (worst_burst_latency > 16) fail($sformatf("burst latency %0d exceeds 16 cycles", worst_burst_latency));
+      $display("FIGURE burst_set_drops %0d", burst_sets_dropped);
+      $display("FIGURE burst_latency_cycles %0d", burst_sets_dropped > 0 ? 65535 : worst_burst_latency);
     end
     $display("[%0t] test %s finished after %0d core cycles, %0d events", $realtime, test_name, core_edges, events_taken);
     if (sb.errors == 0) $display("BENCH PASS");

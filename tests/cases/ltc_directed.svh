@@ -320,6 +320,8 @@ task automatic test_burst();
   int errors_before = sb.errors;
   int saved_worst = worst_burst_latency;
   int test_worst = -1;
+  int drops_before;
+  int drops_now;
   real saved_rx[2] = rx_period;
   string kinds[2] = '{"two-word SKP", "one-word cut-short block"};
   foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
@@ -340,10 +342,12 @@ task automatic test_burst();
       $display("[%0t] burst: three %ss on lane A3, B5 ending a TS1 in the third set's window, receive clock %0.3f ns",
                $realtime, kinds[k], rx_period[0]);
       worst_burst_latency = -1;
+      drops_before = int'(set_drops_seen[0]) + int'(set_drops_seen[1]);
       burst_on = 1;
       for (int align = 0; align < 4; align++)
         for (int offset = 5; offset <= 12; offset++)
           for (int again = 0; again < 2; again++) begin
+            burst_sets += (k == 0 ? 3 : 4) + 1;
 
             // Lane A3: the burst, started 0 to 3 words into the trial
             stim.push_idle(0, 3, align);
@@ -363,8 +367,10 @@ task automatic test_burst();
       wait_rx();
       burst_on = 0;
       check_events($sformatf("burst %s", kinds[k]), 1, 0);
-      $display("[%0t] burst: worst latency %0d cycles for %ss at a receive clock of %0.3f ns",
-               $realtime, worst_burst_latency, kinds[k], rx_period[0]);
+      drops_now = int'(set_drops_seen[0]) + int'(set_drops_seen[1]) - drops_before;
+      burst_sets_dropped += drops_now;
+      $display("[%0t] burst: worst latency %0d cycles for %ss at a receive clock of %0.3f ns, %0d sets dropped with no event",
+               $realtime, worst_burst_latency, kinds[k], rx_period[0], drops_now);
       if (worst_burst_latency > 16)
         fail($sformatf("burst: a set in a burst of three %ss waited %0d cycles for its summary, above 16",
                        kinds[k], worst_burst_latency));
@@ -374,7 +380,8 @@ task automatic test_burst();
   rx_period = saved_rx;
   core_cycles(40);
   worst_burst_latency = saved_worst > test_worst ? saved_worst : test_worst;
-  $display("[%0t] burst: worst latency %0d cycles over all bursts", $realtime, test_worst);
+  $display("[%0t] burst: worst latency %0d cycles over the sets presented, %0d of %0d sets dropped with no event",
+           $realtime, test_worst, burst_sets_dropped, burst_sets);
   disarm(0);
   disarm(1);
   check_banks();

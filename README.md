@@ -110,7 +110,7 @@ Rows marked bench come from the testbench runs of that sign-off.
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 12 worst over all runs | bench |
-| Event latency, bursts of short sets | <= 16 cycles | 16 | bench, `burst` |
+| Event latency, bursts of short sets | <= 16 cycles, every set | fails: 117 of the burst test's 1,152 sets are dropped at their rule lane with no check and no event (figure 65535, pending), because a rule lane takes one set a four-cycle window and short sets at line rate outrun it; 16 cycles for every set presented | bench, `burst` |
 | core_clk insertion delay | 350 ps | 438.2 ps largest, 384.1 ps mean at the slow corner (fails, pending; 326.2 and 272.6 ps at the fast corner) | `make check-clocks`, run 23 |
 | core_clk skew | 80 ps | 102.1 ps at the slow corner (fails, pending; 85.7 ps at the fast corner) | `make check-clocks`, run 23 |
 | Receive clocks insertion, skew | 350 ps, 80 ps | 187.3 and 207.3 ps largest, 27.5 and 45.5 ps | `make check-clocks`, run 23 |
