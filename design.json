@@ -88,12 +88,12 @@
       "+test=workload",
       "+test=saturation,run_exact +saturate",
       "+test=reset_core,reset_short",
-      "+test=reset_rxa",
+      "+test=reset_rxa,reset_rx_short",
       "+test=reset_rxb",
       "+test=reset_apb",
       "+test=equalization +apb_ns=4",
       "+test=cross_lane +apb_ns=4",
-      "+test=timeouts +apb_ns=4",
+      "+test=timeouts,summary_merge +apb_ns=4",
       "+test=history,record_pair,record_skew,cut_short,rearm_flush +apb_ns=4",
       "+test=backpressure +apb_ns=4",
       "+test=skp,burst +apb_ns=4"

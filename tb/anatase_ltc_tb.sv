@@ -501,6 +501,8 @@ module anatase_ltc_tb;
     case (name)
       "saturation": return 400000;
       "run_exact": return 300000;
+      "summary_merge": return 60000;
+      "reset_rx_short": return 80000;
       default: return 150000;
     endcase
   endfunction
@@ -529,6 +531,8 @@ module anatase_ltc_tb;
       "rearm_flush": test_rearm_flush();
       "record_skew": test_record_skew();
       "burst": test_burst();
+      "summary_merge": test_summary_merge();
+      "reset_rx_short": test_reset_rx_short();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -388,3 +388,261 @@ task automatic test_burst();
   load_table("none");
   report_test("burst", errors_before);
 endtask
+
+// Earlier of two timestamps, modulo 2^24
+function automatic logic [23:0] earlier_timestamp(logic [23:0] a, logic [23:0] b);
+  logic [23:0] ahead = b - a;
+  return ahead[23] ? b : a;
+endfunction
+
+// Timestamp of the newest record of lane A0 whose TS1 carries the given N_FTS
+task automatic lane0_record_time(logic [7:0] nfts, output longint ts, output bit found);
+  logic [127:0] record;
+  found = 0;
+  for (int e = sb.bank_read[0]; e < model.bank_total(0); e++) begin
+    read_entry(0, e % 256, record);
+    if (record[127:125] == 3'd1 && record[123:121] == 3'd0 && record[95:88] == nfts) begin
+      ts = sb.full_ts(record[23:0], now());
+      found = 1;
+    end
+  end
+endtask
+
+// One trial on direction A. A TS1 on every lane enters Polling.Active, and the stream stalls on
+// its summary, so that later summaries of A collect in the pending summary until the release.
+// A TS1 with its own N_FTS goes on lane 0 set_after cycles after that summary was presented, or
+// after the release when set_after is negative.
+task automatic merge_trial(string name, int set_after, int release_after, logic [7:0] nfts,
+                           output event_t held, output event_t later[$], output event_t set_detail,
+                           output longint queued_at, output longint set_ts, output bit ran);
+  int waited = 0;
+  bit found;
+  ran = 0;
+  later.delete();
+  set_detail.data = '0;
+  arm(0);
+
+  // Entry window, held in the stream register
+  hold_next_summary = 1;
+  stim.all_ts(0, 1, 8'hF7, 0, 1);
+  while (ready_level && waited < 200) begin
+    core_cycles(1);
+    waited++;
+  end
+  hold_next_summary = 0;
+  if (ready_level) begin
+    fail($sformatf("%s: no summary presented within 200 cycles of the TS1 on every lane", name));
+    wait_rx();
+    check_events(name);
+    disarm(0);
+    return;
+  end
+  held.data = presented_data;
+  held.shown = presented_at;
+  held.ts = sb.full_ts(presented_data[23:0], presented_at);
+
+  if (set_after >= 0) begin
+    if (now() > held.shown + set_after)
+      fail($sformatf("%s: lane-0 TS1 due at %0d, already %0d", name, held.shown + set_after, now()));
+    while (now() < held.shown + set_after) core_cycles(1);
+    queued_at = now();
+    stim.push_ts(0, 0, ts_set(1, 8'hF7, 8'hF7, nfts));
+  end
+  while (now() < held.shown + release_after) core_cycles(1);
+  ready_level = 1;
+  wait_events_drained();
+  if (set_after < 0) begin
+    queued_at = now();
+    stim.push_ts(0, 0, ts_set(1, 8'hF7, 8'hF7, nfts));
+    wait_rx();
+  end
+
+  // Events of A after the held one
+  if (sb.events.size() == 0 || sb.events[0].data !== held.data)
+    fail($sformatf("%s: first event taken is not the held summary %h", name, held.data));
+  for (int i = 1; i < sb.events.size(); i++) begin
+    event_t e = sb.events[i];
+    if (e.data[63:61] == 3'b100) later.push_back(e);
+    if (e.data[63:61] == 3'b010 && e.data[58:51] == 8'h01) set_detail = e;
+  end
+
+  check_events(name);
+  disarm(0);
+  lane0_record_time(nfts, set_ts, found);
+  if (!found) begin
+    fail($sformatf("%s: no history record of the lane-0 TS1 with N_FTS %h", name, nfts));
+    set_ts = -1;
+  end
+  for (int b = 0; b < 4; b++) check_bank(b, 1);
+  ran = found;
+endtask
+
+// A summary that merges into a pending timeout summary keeps the earlier of the two timestamps
+task automatic test_summary_merge();
+  rule_t slot_rules[64];
+  int errors_before = sb.errors;
+  event_t held;
+  event_t later[$];
+  event_t set_detail;
+  longint queued_at;
+  longint set_ts;
+  bit ran;
+  longint to_timeout;
+  longint set_delay;
+  int offsets[$] = '{-5, -4, -3, -2, -1, 0, 1, 2, 3};
+  int retry_offsets[4] = '{-1, -2, 0, -1};
+  int retries = 0;
+  int lowest = 1000;
+  int highest = -1000;
+  bit one_before = 0;
+
+  foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
+  slot_rules[0] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_ANY);
+  load_rules(slot_rules);
+  apb_write(A_TIMEOUT, 32'd1);
+  model.timeout = 1;
+
+  // Reference trial: no set near the timeout window. The entry summary is presented a fixed
+  // number of cycles after its window and the timeout falls a fixed number of cycles after the
+  // entry, so the distance between the two holds at any window alignment.
+  $display("[%0t] summary_merge: reference trial, TIMEOUT 1, lane-0 TS1 after the release", $realtime);
+  merge_trial("summary_merge reference", -1, 256 + 80, 8'h20, held, later, set_detail, queued_at, set_ts, ran);
+  if (!ran) begin
+    report_test("summary_merge", errors_before);
+    return;
+  end
+  if (later.size() < 1 || later[0].data[50:44] != CODE_TIMEOUT || later[0].data[43:34] != 1) begin
+    fail($sformatf("summary_merge: reference trial gave no lone timeout summary after the held one (%0d summaries)", later.size()));
+    report_test("summary_merge", errors_before);
+    return;
+  end
+  to_timeout = later[0].ts - held.shown;
+  set_delay = set_ts - queued_at;
+  $display("[%0t] summary_merge: timeout window timestamp %0d cycles after the entry summary, a queued TS1 ends %0d cycles later",
+           $realtime, to_timeout, set_delay);
+  if (to_timeout < 200 || to_timeout > 300 || set_delay < 2 || set_delay > 16) begin
+    fail($sformatf("summary_merge: reference distances %0d and %0d out of range", to_timeout, set_delay));
+    report_test("summary_merge", errors_before);
+    return;
+  end
+
+  // Sweep the lane-0 TS1 from five cycles before the timeout window's timestamp to three after.
+  // The clock phases move the set a cycle either way, so aim near one cycle before again until
+  // a set lands there.
+  while (offsets.size() > 0 || (!one_before && retries < 4)) begin
+    int offset;
+    string name;
+    longint timeout_ts;
+    logic [23:0] expected;
+    logic [63:0] merged;
+    int lead;
+    if (offsets.size() > 0) begin
+      offset = offsets.pop_front();
+    end else begin
+      offset = retry_offsets[retries];
+      retries++;
+    end
+    name = $sformatf("summary_merge offset %0d", offset);
+    merge_trial(name, int'(to_timeout + offset - set_delay), int'(to_timeout + 40), 8'(8'h21 + offset + 5),
+                held, later, set_detail, queued_at, set_ts, ran);
+    if (!ran) continue;
+    timeout_ts = held.shown + to_timeout;
+    lead = int'(set_ts - timeout_ts);
+    if (lead < lowest) lowest = lead;
+    if (lead > highest) highest = lead;
+    if (lead == -1) one_before = 1;
+    if (later.size() != 1) begin
+      fail($sformatf("%s: %0d summaries of A after the held one, expected one merged summary", name, later.size()));
+      continue;
+    end
+    merged = later[0].data;
+    expected = earlier_timestamp(timeout_ts[23:0], set_ts[23:0]);
+    $display("[%0t] %s: set timestamp %0d, timeout window %0d, merged summary %h", $realtime, name,
+             set_ts, timeout_ts, merged);
+    if (set_detail.data[63:62] != 2'b01 || set_detail.ts != set_ts)
+      fail($sformatf("%s: detail event %h of the lane-0 TS1, expected window timestamp %0d", name, set_detail.data, set_ts));
+    if (merged[58:51] != 8'h01 || merged[50:44] != 0 || merged[43:34] != 2 || merged[33:31] != 1)
+      fail($sformatf("%s: merged summary %h has lanes %b, rule %0d, count %0d, state %0d; expected 00000001, 0, 2, 1",
+                     name, merged, merged[58:51], merged[50:44], merged[43:34], merged[33:31]));
+    if (merged[23:0] != expected)
+      fail($sformatf("%s: merged summary %h carries timestamp %h; the set's is %h and the timeout window's %h, expected the earlier %h",
+                     name, merged, merged[23:0], set_ts[23:0], timeout_ts[23:0], expected));
+  end
+
+  // A set one cycle before the timeout window's timestamp reaches its rule lane after that
+  // window has started, so its summary is the one that merges with the earlier timestamp
+  $display("[%0t] summary_merge: lane-0 TS1 ended %0d to %0d cycles from the timeout window's timestamp", $realtime, lowest, highest);
+  if (!one_before)
+    fail($sformatf("summary_merge: the sweep never ended the lane-0 TS1 one cycle before the timeout window (%0d to %0d)", lowest, highest));
+  apb_write(A_TIMEOUT, 32'd0);
+  model.timeout = 0;
+  load_table("none");
+  report_test("summary_merge", errors_before);
+endtask
+
+task automatic rx_edge(int d, bit rising);
+  if (d == 0) begin
+    if (rising) @(posedge rxa_clk); else @(negedge rxa_clk);
+  end else begin
+    if (rising) @(posedge rxb_clk); else @(negedge rxb_clk);
+  end
+endtask
+
+task automatic drive_rx_reset(int d, logic level);
+  if (d == 0) rxa_rst_n = level; else rxb_rst_n = level;
+  rx_in_reset[d] = !level;
+endtask
+
+// Receive reset pulses that fall and rise between two receive clock edges
+task automatic test_reset_rx_short();
+  real falls[4] = '{0.15, 0.35, 0.25, 0.15};
+  real widths[4] = '{0.1, 0.6, 0.35, 0.6};
+  rule_t slot_rules[64];
+  int errors_before = sb.errors;
+  foreach (slot_rules[s]) slot_rules[s] = '{default: '0};
+  slot_rules[0] = rule(0, 8'hFF, 7, 8'd0, T_TS1, S_ANY);
+  load_rules(slot_rules);
+  for (int d = 0; d < 2; d++) begin
+    string pin = d ? "rxb_rst_n" : "rxa_rst_n";
+    arm(d);
+    foreach (falls[p]) begin
+      string name = $sformatf("reset_rx_short %s %0.0f ps after an edge for %0.0f ps", pin, 1000 * falls[p], 1000 * widths[p]);
+      logic [7:0] link = 8'(8'h10 + 8 * d + 2 * p);
+      if (falls[p] + widths[p] >= rx_period[d])
+        fail($sformatf("%s: the pulse does not end within the %0.3f ns receive period", name, rx_period[d]));
+      $display("[%0t] %s", $realtime, name);
+
+      // Long reset, then two TS1 sets on every lane, read out, so that both pointers stand at 8
+      rx_edge(d, 0);
+      drive_rx_reset(d, 0);
+      model.rx_reset(d);
+      repeat (8) rx_edge(d, 0);
+      drive_rx_reset(d, 1);
+      repeat (6) rx_edge(d, 1);
+      stim.all_ts(d, 1, link, 1, 2);
+      wait_rx(30);
+
+      // Pulse after edge e0; words queued at e0 go out from the next falling edge, so the lanes
+      // are idle at e1 to e4 and the TS1 is taken at e5 to e8
+      rx_edge(d, 1);
+      for (int l = 0; l < 8; l++) begin
+        stim.push_idle(d, l, 4);
+        stim.push_ts(d, l, ts_set(1, link + 8'd1, lane_number(1, l)));
+      end
+      #(falls[p]);
+      drive_rx_reset(d, 0);
+      model.rx_reset(d);
+      #(widths[p]);
+      drive_rx_reset(d, 1);
+      wait_rx(30);
+
+      for (int r = 2 * d; r < 2 * d + 2; r++)
+        expect_read(A_OVERFLOW + 16'(4 * r), 32'd0, $sformatf("%s: OVERFLOW%0d", name, r));
+      check_events(name);
+    end
+    disarm(d);
+    for (int b = 4 * d; b < 4 * d + 4; b++) check_bank(b, 1);
+  end
+  load_table("none");
+  report_test("reset_rx_short", errors_before);
+endtask

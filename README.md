@@ -140,11 +140,12 @@ Closed:
 - Specification, interface and review table, with every review finding and
   its covering test or run.
 - The RTL at `RULE_ENGINES` 8 with the reference model and a testbench of
-  twelve runs that hold eighteen tests, among them directed tests for a
+  twelve runs that hold twenty tests, among them directed tests for a
   short core reset across an APB transfer, a former's two record registers
   full, a cut-short block, a run of exactly 65,535 sets, re-arming during a
-  flush and bursts of short sets. Line and branch coverage and mutants run
-  in CI.
+  flush, bursts of short sets, the timestamp of a merged summary and a
+  receive reset shorter than a receive clock period. Line and branch
+  coverage and mutants run in CI.
 - Constraints for both modes. In shift mode the reset pins are held high,
   as the test procedure does, and the scan flops' D pins stay timed.
 - The clock built to the revised trunk plan: local gates split into clones
