@@ -11,9 +11,11 @@ with two 1.0 GHz receive clocks and a 100 MHz APB clock.
 The RTL is frozen. The outline is fixed at RTL freeze: a core of
 293.652 x 196.02 um in a die of 297.972 x 200.34 um (53% utilization of the
 synthesized instances). A later RTL change needs a reason from a report, a
-review finding or a failing test; the two changes since freeze came from
-failing directed tests (a short core reset across an APB transfer, and
-bursts of short sets beyond the 16-cycle event bound).
+review finding or a failing test. The four changes since freeze came from
+failing directed tests: a short core reset across an APB transfer, bursts
+of short sets beyond the 16-cycle event bound, the timestamp of a merged
+summary, and the first word after a receive reset shorter than a receive
+clock period.
 
 The picture is the routed layout of run 23, the release run of commit
 `f9ec805`, drawn by `make layout-picture` from its final database. The
