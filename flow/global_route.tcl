@@ -29,7 +29,10 @@ report_tns -digits 1
 # Repair slew, setup and functional hold on the routed estimate, then route
 # the touched nets again. The routed wires moved hold by up to 40 ps from
 # the placement estimate (run 13). Legalizing the repaired cells cost 33 ps
-# of setup in run 13, so a second round repairs setup once more.
+# of setup in run 13, so a second round repairs setup once more. Buffer
+# removal stays off: in run 24 the incremental router's edge usage wrapped
+# below zero (GRT-0228, usage 65535) at the first update of the setup
+# repair, whose first move type removes buffers and with them their nets.
 foreach round {1 2} {
     global_route -start_incremental
     if {$round == 1} {
@@ -37,7 +40,7 @@ foreach round {1 2} {
         repair_design -slew_margin 20 -cap_margin 20
         set_case_analysis 0 [get_ports {scan_en scan_mode}]
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 300 -skip_buffer_removal
     if {$round == 1} {
         unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
         repair_timing -hold -hold_margin 5 -setup_margin 0
