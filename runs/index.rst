@@ -255,14 +255,31 @@ the detailed router's count.
        and a stale pending row, slew open on one net (336.5 ps); port skew
        passes (37.2 ps); make signoff 4 h 47 min
      - 150,950 cells
+   * - 24 release run of the mended RTL
+     - 2dd3e4d
+     - make signoff from a clean checkout, restarted at global route
+       after GRT-0228: to GDS, sign-off run, own checks
+     - +0.2 at global route; -17.5 on the pass-0 route, -19.0 after the
+       ECO's route, +7.2 after the swap (extracted); sign-off +7.2
+     - 0
+     - -8.9 fast after the ECO (extracted); sign-off -8.9 fast at one
+       endpoint in both modes, +0.3 typical
+     - 0 (1,634,867 um)
+     - route stage pass 0 only (54,354); ECO's route 0 after pass 7 in
+       1 h 9 min; sign-off FAIL on clock slew (69.5 ps at 11
+       register clock pins), hold -8.9 ps fast at one endpoint and the
+       burst goal open; pin slew passes; make signoff 4 h 51 min of stages
+       and sign-off
+     - 151,611 cells
 
 Stage times
 -----------
 
-Wall time of each stage in run 23, the release run: the whole ``make
-signoff`` from a clean checkout, at 6 threads (``NUM_CORES``), with
+Wall time of each stage in run 24, the release run of the mended RTL:
+``make signoff`` from a clean checkout, at 6 threads (``NUM_CORES``), with
 detailed routing, the ECO and the swap at 12 (``ROUTE_CORES``) and sign-off
-at 14 (``SIGNOFF_CORES``). Run 21's times are in brackets.
+at 14 (``SIGNOFF_CORES``). Run 23's times are in brackets. Run 24's global
+route stage is its second start, after the first stopped on GRT-0228.
 
 .. list-table::
    :header-rows: 1
@@ -270,39 +287,41 @@ at 14 (``SIGNOFF_CORES``). Run 21's times are in brackets.
    * - Stage
      - Time
    * - synthesis
-     - 1 min 10 s (1 min 0 s)
+     - 1 min 9 s (1 min 10 s)
    * - floorplan, grid, scan flops
-     - 1 min 56 s (1 min 37 s)
+     - 1 min 45 s (1 min 56 s)
    * - global placement and pins
-     - 5 min 33 s (4 min 49 s)
+     - 5 min 12 s (5 min 33 s)
    * - scan stitching
-     - 8 s (9 s)
+     - 10 s (8 s)
    * - repair and detailed placement
-     - 2 min 21 s (2 min 16 s)
+     - 2 min 29 s (2 min 21 s)
    * - clock stage (tree, then setup repair)
-     - 6 min 25 s (6 min 9 s)
+     - 7 min 2 s (6 min 25 s)
    * - hold repair, shift session then functional session, three corners
-     - 2 min 40 s and 12 min 13 s (2 min 35 s and 11 min 32 s)
+     - 2 min 48 s and 13 min 49 s (2 min 40 s and 12 min 13 s)
    * - global route with two repair rounds and antennas
-     - 17 min 31 s (20 min 16 s)
+     - 19 min 39 s (17 min 31 s)
    * - detailed route, pass 0 only
-     - 23 min 24 s, peak 47.7 GB (41 min 45 s, 47.8 GB)
+     - 22 min 31 s, peak 47.8 GB (23 min 24 s, 47.7 GB)
    * - ECO repair
-     - 14 min 56 s (14 min 33 s)
+     - 17 min 43 s (14 min 56 s)
    * - ECO route, a whole route in a session of its own
-     - 1 h 6 min 26 s, peak 47.7 GB (1 h 39 min 25 s, 47.8 GB)
+     - 1 h 8 min 33 s, peak 47.8 GB (1 h 6 min 26 s, 47.7 GB)
    * - ECO extraction and report
-     - 12 min 1 s (9 min 45 s)
+     - 9 min 51 s (12 min 1 s)
    * - threshold swap
-     - 5 min 1 s (6 min 1 s)
+     - 10 min 32 s (5 min 1 s)
    * - fill, final views and GDS
-     - 46 s (48 s)
+     - 48 s (46 s)
    * - synthesis to GDS
-     - 2 h 52 min 31 s (3 h 42 min 39 s)
+     - 3 h 3 min 56 s of stages, 3 h 30 min 3 s with the stopped global
+       route and the restart (2 h 52 min 31 s)
    * - full sign-off run
-     - 1 h 54 min 33 s, 14 cores (1 h 56 min)
+     - 1 h 47 min 28 s, 14 cores (1 h 54 min 33 s)
    * - whole ``make signoff`` to the sign-off verdict
-     - 4 h 47 min 4 s (5 h 39 min)
+     - 4 h 51 min 24 s of stages and sign-off, 5 h 17 min 31 s of wall
+       time with the stop and restart (4 h 47 min 4 s)
 
 The route passes of run 23 ran at about the speed of run 20's: pass 0
 took 17 min 16 s in the route stage and 17 min 45 s in the ECO's route,

@@ -17,8 +17,9 @@ of short sets beyond the 16-cycle event bound, the timestamp of a merged
 summary, and the first word after a receive reset shorter than a receive
 clock period.
 
-The picture is the routed layout of run 23, the release run of commit
-`f9ec805`, drawn by `make layout-picture` from its final database. The
+The picture is the routed layout of run 24, the release run of the
+mended RTL (commit `2dd3e4d`), drawn by `make layout-picture` from its
+final database. The
 eight history SRAMs (HA0 to HB3) and the four queue macros (Q0 to Q3)
 stand in the row along the bottom edge. The lane groups, the rule region,
 the event region and the registers fill the rows above, each cell coloured
@@ -56,84 +57,75 @@ not signed off.** Each open item is listed under What is open with its
 figure and cause, and in signoff/pending. The port skew row was added
 after run 21, since that item passed in run 20.
 
-## Run 23, the release run of `f9ec805`
+## Run 24, the release run of the mended RTL
 
-Run 23 (`runs/23_release.rst`) is `make signoff` of commit `f9ec805` from
-a clean checkout with `build/` empty. Against release 1.0 it carries two
-steps in the ECO stage: registers on port paths move between nets of
-their own buffered clock subtree toward the mean core_clk arrival
-(`flow/eco_port_clock.tcl`, `6c98f7d`), and nets at 85% of the 320 ps slew
-limit on the routed extraction get a buffer beside their driver, after a
-`repair_design` with the 20% margin of the earlier repairs (`cf30792`).
-Synthesis to GDS took 2 h 52 min and the sign-off run 1 h 55 min, so the
-whole `make signoff` took 4 h 47 min to its verdict.
+Run 24 (`runs/24_release.rst`) is `make signoff` of the RTL with two
+defects mended (`094d252`): a merged summary keeps the earlier of the two
+timestamps, and a receive FIFO takes the first word after a receive reset
+shorter than a receive clock period. It started from a clean checkout
+with `build/` empty. Its global route stage stopped on a router error
+(GRT-0228), and `make signoff` went on from that stage with `2dd3e4d`,
+which turns buffer removal off in the stage's setup repair; every stage
+from global route on ran once from that commit. The ECO stage carries its
+far-load buffers for slew (`75cd0d2`) and clock slew (`fada7b8`). The
+stages took 3 h 4 min to GDS and the sign-off run 1 h 47 min, 4 h 51 min
+in all (5 h 18 min of wall time with the stop).
 
-Sign-off ended with `SIGNOFF FAIL`: 26 groups pass. Port skew now passes
-(37.2 ps against 44.4), so `clocks` failed on its pending row, which has
-been removed since, and on one register clock pin at 71.2 ps against 60 at
-the typical corner (53.5 ps in run 21). `electrical` stays open on pin
-slew: 16 to 20 pins over, all loads of one net in the event region that a
-strong buffer drives from 20 um away (336.5 ps worst). Setup and hold are
-met at every corner in both modes, and DRC, routing, LVS, parasitics,
-equivalence, the gate-level bench and IR pass. The own checks pass except
-`make check-clocks`, which fails on core_clk insertion and skew. **The
-design is not signed off.**
+Sign-off ended with `SIGNOFF FAIL`: 25 groups pass. Pin slew now passes
+at every corner. Setup is met at every corner in both modes (+7.2 ps),
+and hold at the slow and typical corners. Three items miss. Clock slew
+fails at 11 register clock pins (69.5 ps against 60 at the typical
+corner), and fast-corner hold misses by 8.9 ps at one endpoint in both
+modes (open on its pending row). Both lie on registers that the ECO's
+port register step moved to other clock nets. The goal on burst latency
+is open on its pending row. DRC, routing, LVS, parasitics, equivalence,
+the gate-level bench and IR pass. The own checks pass except `make
+check-clocks`, which fails on core_clk insertion and skew. **The design
+is not signed off.** No other ECO script or patch stands apart from the
+flow's ECO stage, which `make signoff` runs.
 
-Two ECO changes after `f9ec805` answer the two misses; neither has been
-through a route:
-
-- `75cd0d2`: a net at 85% of the slew limit whose driver is already a
-  strong buffer gets a second buffer at the centroid of its loads over
-  10 um away. On run 23's pass-0 route the repaired netlist then reads 0
-  slew violations on estimates (26 before), with setup and hold as before.
-- `fada7b8`: a register clock pin over 60 ps at the slow corner on the
-  extraction gets a clock buffer at the centroid of the leaf net's loads
-  over 30 um from the leaf buffer. On run 23's pass-0 route that is the
-  one synchronizer flop that sign-off found, 95 um from its leaf buffer
-  (76.0 ps at the slow corner there; no other register clock pin over
-  56.5 ps); with both changes the repaired netlist reads setup +10.0 ps
-  and fast hold +12.0 ps on estimates, as in run 23.
-
-Both misses are in signoff/pending until a release run shows them passing.
-
-The table below gives run 23's figures.
+The table below gives run 24's figures. Run 23 (`runs/23_release.rst`),
+the release run of `f9ec805` before the RTL was mended, had setup +6.0 ps
+and hold +0.6 ps, one register clock pin over the clock slew limit and
+16 to 20 pins over the pin slew limit on one net.
 
 ## Targets and results
 
-The figures come from run 23, the release run of commit `f9ec805`. SRAM
+The figures come from run 24, the release run of the mended RTL (commit
+`2dd3e4d`). SRAM
 timing and power rest on the typical-only SRAM models and are estimates.
 Rows marked bench come from the testbench runs of that sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | met: +6.0 ps (no failing endpoint at any corner in either mode) | sign-off, run 23 |
-| Hold, func and shift, three corners | >= 0 | met: +0.6 ps at the fast corner, +9.5 ps typical, +18.2 ps slow, in both modes | sign-off, run 23 |
-| Setup and removal, shift | >= 0 | met (setup +295.9 ps at the slow corner) | sign-off, run 23 |
+| Setup, func, slow corner | WNS >= 0 | met: +7.2 ps (no failing endpoint at any corner in either mode) | sign-off, run 24 |
+| Hold, func and shift, three corners | >= 0 | fails: -8.9 ps at the fast corner at one endpoint in both modes, `u_events/queue_count[4]` to `queue_count[7]` (pending); +0.3 ps typical, +8.1 ps slow | sign-off, run 24 |
+| Setup and removal, shift | >= 0 | met (setup +257.6 ps at the slow corner) | sign-off, run 24 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
-| Event latency, evt_ready high | <= 16 cycles | 12 worst over all runs | bench |
+| Event latency, evt_ready high | <= 16 cycles | 13 worst over all runs | bench |
 | Event latency, bursts of short sets | <= 16 cycles, every set | fails: 117 of the burst test's 1,152 sets are dropped at their rule lane with no check and no event (figure 65535, pending), because a rule lane takes one set a four-cycle window and short sets at line rate outrun it; 16 cycles for every set presented | bench, `burst` |
-| core_clk insertion delay | 350 ps | 438.2 ps largest, 384.1 ps mean at the slow corner (fails, pending; 326.2 and 272.6 ps at the fast corner) | `make check-clocks`, run 23 |
-| core_clk skew | 80 ps | 102.1 ps at the slow corner (fails, pending; 85.7 ps at the fast corner) | `make check-clocks`, run 23 |
-| Receive clocks insertion, skew | 350 ps, 80 ps | 187.3 and 207.3 ps largest, 27.5 and 45.5 ps | `make check-clocks`, run 23 |
-| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 23 |
-| SLVT cells | <= 35% | 20.8% | `make check-clocks`, run 23 |
-| Port skew | 5% of the period from the mean arrival | met: core_clk 37.2 ps against 44.4 at the slow corner (0 of 143 port registers over); receive clocks 14.6 and 23.7 ps against 50 | sign-off, run 23 |
-| Clock slew | 60 ps | 71.2 ps at 1 of 30,125 register clock pins at the typical corner, the first stage of a read pointer synchronizer in lane group B1, 95 um from its leaf buffer (fails; 53.5 ps at the same pin in run 21) | sign-off, run 23 |
-| Pin slew | 320 ps | 18, 16 and 20 pins over at the slow, typical and fast corners, all loads of one event-region net that a BUFx6f drives from 20 um away, 336.5 ps worst (fails, pending) | sign-off, run 23 |
-| Capacitance, port buffers | Liberty limits, every port | pass | sign-off, run 23 |
-| Global route overflow | 0 | 0 (1,630,451 um) | run 23 |
-| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | ECO's whole route: 0 after pass 5 in 1 h 6 min (pin access 6 min); peak 47.7 GB in both route sessions (fails); `make signoff` 4 h 47 min (synthesis to GDS 2 h 52 min, sign-off 1 h 55 min), met | run 23 |
-| DRC | clean | pass | sign-off, run 23 |
-| Routing | no opens, shorts or rule violations | pass: 0 of 152,887 nets open, 0 shorts, 1,369,697 um of wire | sign-off, run 23 |
-| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 23 |
-| Equivalence | pass | pass (6 of 6) | sign-off, run 23 |
-| Gate-level bench | pass | 24 of 24 | sign-off, run 23 |
-| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass; each broken copy fails | own checks, run 23 |
-| Line and branch coverage | >= 90% | 99.27% of lines, 98.39% of branches | sign-off, run 23 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 23 |
+| core_clk insertion delay | 350 ps | 423.6 ps largest, 383.1 ps mean at the slow corner (fails, pending; 310.8 and 272.3 ps at the fast corner) | `make check-clocks`, run 24 |
+| core_clk skew | 80 ps | 90.1 ps at the slow corner (fails, pending; 70.8 ps at the fast corner) | `make check-clocks`, run 24 |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 185.0 and 213.1 ps largest, 27.5 and 50.6 ps | `make check-clocks`, run 24 |
+| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 24 |
+| SLVT cells | <= 35% | 19.8% | `make check-clocks`, run 24 |
+| Port skew | 5% of the period from the mean arrival | met: core_clk 37.9 ps against 44.4 at the slow corner (0 of 143 port registers over) | sign-off, run 24 |
+| Clock slew | 60 ps | 69.5 ps at 11 of 30,141 register clock pins at the typical corner, worst `u_bank_b1/clock_open`, a register that the ECO's port register step moved to another leaf (fails, pending) | sign-off, run 24 |
+| Pin slew | 320 ps | met at every corner in both modes | sign-off, run 24 |
+| Capacitance, port buffers | Liberty limits, every port | pass | sign-off, run 24 |
+| Global route overflow | 0 | 0 (1,634,867 um) | run 24 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | ECO's whole route: 0 after pass 7 in 1 h 9 min (pin access 6 min); peak 47.8 GB in both route sessions (fails); `make signoff` 4 h 51 min of stages and sign-off (synthesis to GDS 3 h 4 min, sign-off 1 h 47 min), 5 h 18 min of wall time with the restart | run 24 |
+| DRC | clean | pass | sign-off, run 24 |
+| Routing | no opens, shorts or rule violations | pass: 0 of 153,544 nets open, 0 shorts, 1,368,572 um of wire | sign-off, run 24 |
+| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 24 |
+| Equivalence | pass | pass (6 of 6) | sign-off, run 24 |
+| Gate-level bench | pass | 24 of 24 | sign-off, run 24 |
+| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass; each broken copy fails | own checks, run 24 |
+| Line and branch coverage | >= 90% | 99.28% of lines, 98.41% of branches | sign-off, run 24 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 24 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
-| Static IR drop | <= 3% per rail | 1.48% VDD, 1.40% VSS (estimate) | sign-off, run 23 |
+| Static IR drop | <= 3% per rail | 1.43% VDD, 1.82% VSS (estimate) | sign-off, run 24 |
 
 ## What is closed and open
 
@@ -154,18 +146,19 @@ Closed:
   as the last level above their flops, regional gates as clone sets on
   their one enable, an SLVT trunk to the centre and a four-way H-tree, with
   no balancing buffers.
-- Setup and hold at every corner in both modes, shift removal, DRC,
-  routing, LVS, parasitics, equivalence, the gate-level bench (24 of 24),
-  capacitance, port buffers, power and IR in sign-off (run 23, the
-  release run; also run 21).
-- Port skew: core_clk 37.2 ps against 44.4 in run 23 (46.2 ps in run 21),
-  after the ECO's port register step moved three event-region registers
-  toward the mean arrival.
+- The merged summary's timestamp and the receive FIFO after a receive
+  reset shorter than a receive clock period, each mended in the RTL with a
+  directed test that fails on the old RTL (`summary_merge`,
+  `reset_rx_short`).
+- Setup at every corner in both modes, hold at the slow and typical
+  corners, shift removal, pin slew, DRC, routing, LVS, parasitics,
+  equivalence, the gate-level bench (24 of 24), capacitance, port buffers,
+  power and IR in sign-off (run 24, the release run of the mended RTL).
+- Port skew: core_clk 37.9 ps against 44.4 in run 24 (37.2 ps in run 23).
 - The ECO stage repairs on the extraction of the route stage's first pass
   and routes every net again in a session of its own: 0 violations after
-  pass 5 in 1 h 6 min, fast hold from -37.0 to +0.6 ps (run 23).
-- Run time: the whole `make signoff` of run 23 took 4 h 47 min, under the
-  5-hour aim (5 h 39 min in run 21, whose route passes ran 40 to 50% longer).
+  pass 7 in 1 h 9 min (run 24). Its far-load buffers took pin slew from
+  16 to 20 pins over the limit in run 23 to none.
 - The scan enable slew of the clock gate clones: no `SE` pin is over the
   limit in runs 21 and 23 (150 in run 20).
 - Views for integration with their own check (`make views`,
@@ -174,30 +167,31 @@ Closed:
 
 Open:
 
-- Pin slew: 18, 16 and 20 pins over 320 ps at the slow, typical and fast
-  corners in run 23 (336.5 ps worst), all loads of `u_events/net13471`,
-  which a BUFx6f drives from 20 um away. The ECO's slew step left nets
-  that a strong buffer already drives; `75cd0d2` splits such a net's far
-  loads off to a buffer at their centroid, not yet routed. The misses of
-  runs 21 and 22 (flop outputs, and one net that `repair_design` had
-  buffered) are not over in run 23.
-- Clock slew: one register clock pin at 71.2 ps against 60 at the
-  typical corner in run 23 (53.5 ps in run 21), a synchronizer flop that
-  the stock tree of rxb_clk put 95 um from its leaf buffer. The ECO now
-  gives such a pin a clock buffer near it, not yet routed.
+- Event latency for bursts of short sets: 117 of the burst test's 1,152
+  sets are dropped at their rule lane and get no check and no event, so
+  the 16-cycle bound is missed for them (figure 65535, pending). A rule
+  lane takes one set a four-cycle window, and short sets at line rate
+  outrun it. Every set presented comes out within 16 cycles.
+- Clock slew: 11 register clock pins over 60 ps at the typical corner in
+  run 24 (69.5 ps at `u_bank_b1/clock_open`). Fast-corner hold: -8.9 ps
+  at one endpoint, `u_events/queue_count[7]`, in both modes. Both lie on
+  registers that the ECO's port register step moved to other clock nets
+  (13 in run 24, 3 in run 23). The step checks a move's arrival but not
+  the clock pin's slew or the added load of the leaf net. Both are in
+  signoff/pending.
 - The core clock misses its insertion and skew limits on the routed
-  layout (438.2 ps largest, 384.1 ps mean, and 102.1 ps, against 350 and
-  80, in run 23; 449.7, 379.6 and 115.4 ps in run 21). Four tree
+  layout (423.6 ps largest, 383.1 ps mean, and 90.1 ps, against 350 and
+  80, in run 24; 438.2, 384.1 and 102.1 ps in run 23). Four tree
   structures were tried (runs 07, 11, 13); eight buffer stages of 30 to
   40 ps each and two gate levels stand on every path. All seven regions
-  spread more than the plan's 40 ps (the banks 43.9 ps). On the flow's
+  spread more than the plan's 40 ps (the banks 49.1 ps in run 24). On the flow's
   extraction of run 23, eleven regional gate clones of lane group B0 and
   the rule region read 167 to 185 ps of slew at their clock pins: one
   H-tree leaf buffer drives them from 25 um away. Sign-off judges clock
   slew at register clock pins only, so it does not see this; it is the
   next lever on the insertion delay and the skew of those regions.
-- The router's peak memory is 47.7 GB against the 38 GB aim, in the route
-  stage and again in the ECO's whole route (runs 21 and 23), and the
+- The router's peak memory is 47.8 GB against the 38 GB aim, in the route
+  stage and again in the ECO's whole route (runs 21, 23 and 24), and the
   machine swaps 8 to 13 GB during both. Neither fewer malloc arenas nor the jemalloc
   allocator lowered it (run 20), nor 8 threads in place of 12 (47.7 GB,
   and 24 min slower with swapping, run 22): the router holds about 41 GB
