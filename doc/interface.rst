@@ -297,9 +297,11 @@ for a detail event.
    * - 61
      - direction (0 A, 1 B)
    * - 60
-     - a detail event was dropped since the last event left
+     - a detail event was dropped, flagged from the cycle given under
+       Conflicts and priorities
    * - 59
-     - a set was dropped at a full rule lane queue since the last event left
+     - a set was dropped at a full rule lane queue, flagged from the cycle
+       given under Conflicts and priorities
    * - 58 to 51
      - lane mask
    * - 50 to 44
@@ -323,9 +325,11 @@ for a detail event.
    * - 61
      - direction
    * - 60
-     - a detail event was dropped since the last event left
+     - a detail event was dropped, flagged from the cycle given under
+       Conflicts and priorities
    * - 59
-     - a set was dropped since the last event left
+     - a set was dropped at a full rule lane queue, flagged from the cycle
+       given under Conflicts and priorities
    * - 58 to 51
      - lane mask of the lanes that violated the slot
    * - 50 to 44
@@ -381,9 +385,12 @@ Conflicts and priorities
        presented from the sixth cycle after the set's last word left its
        FIFO.
    * - a detail event whose holder is full, or with the queue full
-     - dropped and counted in ``DETAIL_DROPS``. The drop is flagged in the
-       first event presented from the fourth cycle after the phase that
-       evaluated the rule slot, or from the fifth when the queue was full.
+     - dropped and counted in ``DETAIL_DROPS``. A drop at a full holder is
+       flagged in the first event presented from the fourth cycle after
+       the phase that evaluated the rule slot. A drop at a full queue is
+       flagged in the first event presented from the sixth cycle after
+       that phase, later by the cycles that the detail waited in its
+       holder for a port (at most ``RULE_ENGINES / 2 - 1``).
    * - ``evt_ready`` low
      - the presented event holds, new summaries merge, and detail events
        fill the queue and then drop

@@ -330,9 +330,9 @@ Two sets can end within one window when the second is a two-word SKP set
 or a block cut short. The queue absorbs the second. A set is dropped when it would
 wait more than six cycles for its window. This happens when it arrives while
 two sets wait, or in phase 1 while one set waits. A dropped set is counted
-in the ``SET_DROPS`` counter of its direction. The drop is flagged in the
-first event presented from the sixth cycle after the dropped set's last
-word left its FIFO.
+in the ``SET_DROPS`` counter of its direction. The cycle from which the drop
+is flagged is given in the *Anatase-LTC interface*, Conflicts and
+priorities.
 
 Shadow LTSSM and qualifying state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,10 +477,9 @@ waits, whatever the alignment of the sets of the two directions to the
 windows. Neither direction is served first, and a full holder waits at most
 ``RULE_ENGINES / 2 - 1`` cycles. A detail event that finds its holder still
 full and not draining, or the queue full, is dropped and counted in
-``DETAIL_DROPS``. The drop is flagged in the first event presented from the
-fourth cycle after the phase that evaluated the rule slot, or from the fifth
-when the queue was full. Detail events
-are not ordered. Each carries its rule slot, lane mask and window
+``DETAIL_DROPS``. The cycle from which the drop is flagged is given in the
+*Anatase-LTC interface*, Conflicts and priorities. Detail events are not
+ordered. Each carries its rule slot, lane mask and window
 timestamp.
 
 Latency
