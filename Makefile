@@ -58,9 +58,10 @@ GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(FIRST_ROUTE_END_ITER))
 ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_port_clock.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
+HOLD_ECO_INPUTS  := $(call content_stamp,hold_eco,$(F)/eco_hold.tcl $(F)/eco_hold_route.tcl $(F)/eco_hold_report.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco swap final gds check-clocks flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco swap hold-eco final gds check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -137,8 +138,18 @@ $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_INPUTS)
 
 swap: $(BUILD)/5_4_swap.odb
 
+# Hold repair on the extracted wires of the swapped layout, the route of
+# the changed nets on the kept wires, and the extraction and report of the
+# result, each in a session of its own
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_4_swap.odb $(HOLD_ECO_INPUTS)
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_5_hold.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_route.tcl 2>&1 | tee $(BUILD)/5_5_hold_route.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_report.tcl 2>&1 | tee $(BUILD)/5_5_hold_report.log; exit $${PIPESTATUS[0]}
+
+hold-eco: $(BUILD)/5_5_hold.odb
+
 # Fill, final views and GDS
-$(BUILD)/6_final.odb: $(BUILD)/5_4_swap.odb $(FINISH_INPUTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_5_hold.odb $(FINISH_INPUTS)
 	$(STAGE) $(PROJECT_ROOT)/flow/finish.tcl 2>&1 | tee $(BUILD)/6_final.log; exit $${PIPESTATUS[0]}
 
 # The platform's stream script finds the LEFs relative to the DEF, so the DEF

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set stage_input $::env(BUILD)/5_4_swap.odb
+set stage_input $::env(BUILD)/5_5_hold.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 
 # Fill the empty sites with plain fillers, since decap cells placed after
