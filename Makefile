@@ -58,7 +58,8 @@ GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(FIRST_ROUTE_END_ITER))
 ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_port_clock.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
-HOLD_ECO_INPUTS  := $(call content_stamp,hold_eco,$(F)/eco_hold.tcl $(F)/eco_hold_route.tcl $(F)/eco_hold_report.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
+HOLD_ECO_INPUTS  := $(call content_stamp,hold_eco,$(F)/eco_hold.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
+HOLD_ROUTE_INPUTS := $(call content_stamp,hold_route,$(F)/eco_hold_route.tcl $(F)/eco_hold_report.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
 .PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco swap hold-eco final gds check-clocks flow-report \
@@ -138,11 +139,13 @@ $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_INPUTS)
 
 swap: $(BUILD)/5_4_swap.odb
 
-# Hold repair on the extracted wires of the swapped layout, the route of
-# the changed nets on the kept wires, and the extraction and report of the
-# result, each in a session of its own
-$(BUILD)/5_5_hold.odb: $(BUILD)/5_4_swap.odb $(HOLD_ECO_INPUTS)
+# Hold repair on the extracted wires of the swapped layout; then, each in a
+# session of its own, a whole route from the global routes and the
+# extraction and report of the result
+$(BUILD)/5_5_hold_placed.odb: $(BUILD)/5_4_swap.odb $(HOLD_ECO_INPUTS)
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_5_hold.log; exit $${PIPESTATUS[0]}
+
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold_placed.odb $(HOLD_ROUTE_INPUTS)
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_route.tcl 2>&1 | tee $(BUILD)/5_5_hold_route.log; exit $${PIPESTATUS[0]}
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_report.tcl 2>&1 | tee $(BUILD)/5_5_hold_report.log; exit $${PIPESTATUS[0]}
 

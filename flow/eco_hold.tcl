@@ -8,8 +8,8 @@
 # (20.9 ps at a register that the port register step moved, run 24). Here
 # hold is repaired on the extracted wires, at the three corners that
 # sign-off judges, with setup kept. The new cells are legalized alone and
-# their nets get global routes; flow/eco_hold_route.tcl routes them on the
-# kept wires of every other net. With no endpoint under the margin, the
+# their nets get global routes, and every other net keeps its global route
+# for flow/eco_hold_route.tcl. With no endpoint under the margin, the
 # database goes on as it is.
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 source $::env(PROJECT_ROOT)/flow/eco_hold_common.tcl
@@ -31,8 +31,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 progress "load"
 
-# Hold margin at every corner (ps). The new cells' nets are routed on the
-# kept wires of the rest, and the router also reworks wires beside them.
+# Hold margin at every corner (ps), for the route that follows
 set hold_margin 4.0
 # Setup that a hold cell may leave on its path (ps)
 set setup_margin 5.0
@@ -141,8 +140,8 @@ if {[dict size $changed_insts] == 0 && $removed == 0} {
 }
 file delete -force $build/5_5_hold_unchanged
 
-# Remove the wires of every net whose pins changed or moved; every other
-# net keeps its wires and guides
+# Remove the wires of every net whose pins changed or moved, and give those
+# nets global routes; every other net keeps its guides
 set changed_nets 0
 set destroyed 0
 foreach net [$block getNets] {

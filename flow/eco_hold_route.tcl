@@ -1,13 +1,22 @@
-# Post-route hold repair: route of the changed nets
+# Post-route hold repair: route
 
-# The nets that flow/eco_hold.tcl changed have global routes and no wires;
-# every other net keeps its wires. The router keeps those wires, computes
-# access points only for pins without a wire, and reworks the regions where
-# it finds violations. A routed net that it has to rip up there can have a
-# pin without an access point, and the router then stops with DRT-1231 (the
-# ECO route on kept wires of an earlier flow met it on scan enable pins of
-# untouched flops). Such a net loses its wires too and the route runs again,
-# up to three attempts.
+# Every signal net is routed again from its global route, as in the ECO's
+# route (flow/eco_route.tcl), with the same layers, passes and thread count.
+# Only the changed nets have new global routes; every other net keeps the
+# guides from which the ECO's route was made, so the router repeats that
+# route away from the new cells.
+#
+# A route on the kept wires does not serve here. The router's own check
+# (drt::check_drc) reads 2,511 violations on the ECO's routed wires once they
+# are read back from the database (end-of-line keep-outs, spacing, corner
+# spacing and width, over the whole die, on a layout that passes sign-off's
+# DRC), and the router sets out to repair them. It finds access points only
+# for the pins of nets without wires, so a routed net that it rips up can
+# stop it with DRT-1231 (a pin without an access point). On run 24's layout
+# with four hold cells, the first two attempts stopped so at scan enable
+# pins far from the new cells, the second after the first one's net had lost
+# its wires, and the router's count of violations grew from attempt to
+# attempt.
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 set stage_input $::env(BUILD)/5_5_hold_placed.odb
 if {![file exists $stage_input]} {
@@ -16,6 +25,7 @@ if {![file exists $stage_input]} {
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+file delete -force $build/5_5_hold.odb
 progress "load"
 
 if {[file exists $build/5_5_hold_unchanged]} {
@@ -25,67 +35,24 @@ if {[file exists $build/5_5_hold_unchanged]} {
     return
 }
 
-set unrouted 0
+set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    if {[$net isSpecial]} {
         continue
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-        incr unrouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "eco_hold_route: $unrouted signal nets to route"
+puts "eco_hold_route: wires of $destroyed signal nets removed"
+progress "wire removal"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set route_log $build/5_5_hold_route_$attempt.log
-    utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $build/5_5_hold_drc.rpt \
-        -droute_end_iter $::env(DRT_END_ITER) -verbose 1} message]
-    utl::teeFileEnd
-    progress "detailed_route attempt $attempt"
-    if {!$failed} {
-        break
-    }
-    set channel [open $route_log]
-    set lines [split [read $channel] \n]
-    close $channel
-    set nets {}
-    foreach line [lsearch -all -inline $lines *DRT-1231*] {
-        foreach word [regexp -all -inline {[^\s(){},:;'"]+} $line] {
-            set net [$block findNet $word]
-            set iterm [$block findITerm $word]
-            set inst [$block findInst $word]
-            if {$net ne "NULL"} {
-                lappend nets $net
-            } elseif {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend nets [$iterm getNet]
-            } elseif {$inst ne "NULL"} {
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                        lappend nets [$iterm getNet]
-                    }
-                }
-            }
-        }
-    }
-    set nets [lsort -unique $nets]
-    if {[llength $nets] == 0} {
-        error "eco_hold_route: detailed_route failed ($message), and no DRT-1231 net was found in $route_log"
-    }
-    if {$attempt == 3} {
-        error "eco_hold_route: detailed_route failed ($message) in three attempts"
-    }
-    set cleared 0
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    puts "eco_hold_route: detailed_route stopped ($message), wires of $cleared of [llength $nets] nets removed for attempt [expr {$attempt + 1}]"
-}
+detailed_route -output_drc $build/5_5_hold_drc.rpt \
+    -droute_end_iter $::env(DRT_END_ITER) -verbose 1
+progress "detailed_route"
 
 # Stop on a route that the router left with violations
 set channel [open $build/5_5_hold_drc.rpt]

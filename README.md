@@ -218,6 +218,7 @@ Open:
 | `make grt`, `make route` | global route with repair, then the detailed router's first pass, whose wires feed the ECO's extraction (`FIRST_ROUTE_END_ITER`) |
 | `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes to no violation (up to pass `DRT_END_ITER`), its extraction and the report of both modes |
 | `make swap` | LVT to SLVT swaps on the failing setup paths of the routed ECO database, with the wires kept |
+| `make hold-eco` | hold repair at the slow, typical and fast corners on the extracted wires of the swapped layout, then a whole route from the global routes, in which only the changed nets' are new, and its extraction and the report of both modes |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region at the slow and fast corners, the built tree against the plan, gated and SLVT shares, utilization |
 | `make views`, `make check-views` | LEF abstract, Liberty models and SPEF per corner, netlist and mode SDCs, and their check against flat timing |
