@@ -11,7 +11,7 @@ Before design work, a first review worked concrete cases through the
 block: ordinary operation, limits and errors, mode changes, and the
 budgets. A second review added cases S1 to S6. Cases C1 to C10 come from
 reading the first routed layouts and their sign-off runs (runs 09 to 12),
-C11 from the clean-checkout run 16, C12 from run 20, and cases V1 onwards
+C11 from the clean-checkout run 16, C12 from run 20, C13 from run 24, and cases V1 onwards
 from a review of the revised clock plan.
 
 .. list-table::
@@ -382,6 +382,25 @@ from a review of the revised clock plan.
        stage rerun on run 17's placement gives all 17 ports their own
        buffer, each alone on the port's net; run 21, the release run:
        sign-off ``port_buffers`` passes
+   * - C13
+     - No stage after the ECO's whole route repaired hold, so a path that
+       the route took below zero stayed there. The ECO's port register
+       step had moved ``u_events/queue_count[7]`` to a later leaf, its
+       repair left the path at +12.0 ps on estimates, and the route took
+       20.9 ps.
+     - serious
+     - A hold repair stage (``make hold-eco``) after the threshold swap
+       repairs hold at the slow, typical and fast corners on the extracted
+       wires, with a 4 ps margin and setup kept, and routes every net
+       again from the global routes, since a route on the kept wires
+       stopped on ``DRT-1231`` (run 25). Its report gives the hold slack
+       at every register that the port register step moved.
+     - run 24: sign-off hold -8.9 ps at the fast corner in both modes;
+       run 25: four hold cells, then on the flow's extraction +3.8 ps at
+       the fast corner in both modes (+25.7 ps at ``queue_count[7]``) and
+       setup +4.4 ps; sign-off ``slack`` 39 of 39 (hold +3.8 ps fast);
+       its route left one M4 spacing fault to VDD that sign-off's
+       ``routing`` fails (open)
    * - V1
      - The revised clock plan budgeted 110 ps each for the trunk and the
        H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,

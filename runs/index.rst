@@ -271,6 +271,21 @@ the detailed router's count.
        burst goal open; pin slew passes; make signoff 4 h 51 min of stages
        and sign-off
      - 151,611 cells
+   * - 25 hold repair on run 24's layout
+     - d54e2d9
+     - hold repair stage on run 24's swapped layout, with a whole route
+       from the global routes (``make signoff`` in run 24's build folder):
+       GDS, sign-off run, own checks
+     - +4.4 after the stage's route (extracted); sign-off +4.4
+     - 0
+     - 4 hold cells; +3.8 fast after the route (extracted); sign-off +3.8
+       fast, +8.9 typical, +11.9 slow in both modes
+     - run 24's global routes, 8 nets new
+     - route on the kept wires stopped twice on DRT-1231; whole route 0
+       after pass 5 in 1 h 5 min, peak 47.8 GB; sign-off FAIL on routing
+       (one M4 spacing fault to VDD), clock slew and the burst goal open;
+       slack 39 of 39
+     - 151,615 cells
 
 Stage times
 -----------
