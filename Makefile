@@ -56,13 +56,13 @@ CTS_INPUTS       := $(call content_stamp,cts,$(F)/clock_tree.tcl $(F)/clock_bala
 HOLD_INPUTS      := $(call content_stamp,hold,$(F)/hold_repair.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 GRT_INPUTS       := $(call content_stamp,grt,$(F)/global_route.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 DRT_INPUTS       := $(call content_stamp,drt,$(F)/detail_route.tcl,$(FIRST_ROUTE_END_ITER))
-ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_port_clock.tcl $(F)/eco_route.tcl $(F)/eco_report.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
+ECO_INPUTS       := $(call content_stamp,eco,$(F)/eco.tcl $(F)/eco_port_clock.tcl $(F)/eco_route.tcl $(F)/eco_extract.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
 SWAP_INPUTS      := $(call content_stamp,swap,$(F)/eco_swap.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc)
 HOLD_ECO_INPUTS  := $(call content_stamp,hold_eco,$(F)/eco_hold.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc)
-HOLD_ROUTE_INPUTS := $(call content_stamp,hold_route,$(F)/eco_hold_route.tcl $(F)/eco_hold_report.tcl $(F)/eco_hold_common.tcl $(F)/eco_common.tcl $(FLOW_COMMON) $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc,$(DRT_END_ITER))
+HOLD_ROUTE_INPUTS := $(call content_stamp,hold_route,$(F)/eco_hold_route.py,$(DRT_END_ITER))
 FINISH_INPUTS    := $(call content_stamp,finish,$(F)/finish.tcl)
 
-.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco swap hold-eco final gds check-clocks flow-report \
+.PHONY: synth floorplan pdn scan gpl stitch place cts hold grt route eco eco-report swap hold-eco hold-report final gds check-clocks flow-report \
 	check-floorplan check-floorplan-fails flow-check ci clean-flow
 
 # Synthesis
@@ -124,14 +124,19 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 
 # Timing and electrical repair on the routed wires, a route from the
-# repaired global routes, and the extraction and report of the result, each
-# in a session of its own
+# repaired global routes, and the extraction of the result, each in a session
+# of its own
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(ECO_INPUTS)
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco.tcl 2>&1 | tee $(BUILD)/5_3_eco.log; exit $${PIPESTATUS[0]}
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_route.tcl 2>&1 | tee $(BUILD)/5_3_eco_route.log; exit $${PIPESTATUS[0]}
-	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_report.tcl 2>&1 | tee $(BUILD)/5_3_eco_report.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_extract.tcl 2>&1 | tee $(BUILD)/5_3_eco_extraction.log; exit $${PIPESTATUS[0]}
 
 eco: $(BUILD)/5_3_eco.odb
+
+# Both modes on the ECO's extraction, and the port register clocks after its
+# route; the layout does not need this report
+eco-report: $(BUILD)/5_3_eco.odb
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_report.tcl 2>&1 | tee $(BUILD)/5_3_eco_report.log; exit $${PIPESTATUS[0]}
 
 # Threshold swaps on the extracted ECO layout, with the wires kept
 $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_INPUTS)
@@ -139,17 +144,20 @@ $(BUILD)/5_4_swap.odb: $(BUILD)/5_3_eco.odb $(SWAP_INPUTS)
 
 swap: $(BUILD)/5_4_swap.odb
 
-# Hold repair on the extracted wires of the swapped layout; then, each in a
-# session of its own, a whole route from the global routes and the
-# extraction and report of the result
+# Hold repair on the extracted wires of the swapped layout; then, in a
+# session of its own, a route of the changed nets with every other wire held
 $(BUILD)/5_5_hold_placed.odb: $(BUILD)/5_4_swap.odb $(HOLD_ECO_INPUTS)
 	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold.tcl 2>&1 | tee $(BUILD)/5_5_hold.log; exit $${PIPESTATUS[0]}
 
 $(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold_placed.odb $(HOLD_ROUTE_INPUTS)
-	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_route.tcl 2>&1 | tee $(BUILD)/5_5_hold_route.log; exit $${PIPESTATUS[0]}
-	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_report.tcl 2>&1 | tee $(BUILD)/5_5_hold_report.log; exit $${PIPESTATUS[0]}
+	$(STAGE_ROUTE) -python $(PROJECT_ROOT)/flow/eco_hold_route.py 2>&1 | tee $(BUILD)/5_5_hold_route.log; exit $${PIPESTATUS[0]}
 
 hold-eco: $(BUILD)/5_5_hold.odb
+
+# Extraction and report of both modes at three corners after the hold
+# repair; the layout does not need this report
+hold-report: $(BUILD)/5_5_hold.odb
+	$(STAGE_ROUTE) $(PROJECT_ROOT)/flow/eco_hold_report.tcl 2>&1 | tee $(BUILD)/5_5_hold_report.log; exit $${PIPESTATUS[0]}
 
 # Fill, final views and GDS
 $(BUILD)/6_final.odb: $(BUILD)/5_5_hold.odb $(FINISH_INPUTS)

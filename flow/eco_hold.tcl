@@ -8,9 +8,9 @@
 # (20.9 ps at a register that the port register step moved, run 24). Here
 # hold is repaired on the extracted wires, at the three corners that
 # sign-off judges, with setup kept. The new cells are legalized alone and
-# their nets get global routes, and every other net keeps its global route
-# for flow/eco_hold_route.tcl. With no endpoint under the margin, the
-# database goes on as it is.
+# the wires of the nets whose pins changed are removed; flow/eco_hold_route.py
+# routes those nets with every other wire held. With no endpoint under the
+# margin, the database goes on as it is.
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 source $::env(PROJECT_ROOT)/flow/eco_hold_common.tcl
 set stage_input $::env(BUILD)/5_4_swap.odb
@@ -140,8 +140,8 @@ if {[dict size $changed_insts] == 0 && $removed == 0} {
 }
 file delete -force $build/5_5_hold_unchanged
 
-# Remove the wires of every net whose pins changed or moved, and give those
-# nets global routes; every other net keeps its guides
+# Remove the wires of every net whose pins changed or moved, and close the
+# global router's incremental mode, which repair needs open
 set changed_nets 0
 set destroyed 0
 foreach net [$block getNets] {

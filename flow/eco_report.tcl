@@ -1,20 +1,22 @@
 # Post-route ECO report
 
+# Reports both modes on the ECO's extraction (flow/eco_extract.tcl), and the
+# port register clocks after its route. Run by make eco-report; the layout's
+# build does not need it.
 source $::env(PROJECT_ROOT)/flow/eco_common.tcl
 set stage_input $::env(BUILD)/5_3_eco.odb
 source $::env(PROJECT_ROOT)/flow/load.tcl
 set_thread_count $::env(NUM_CORES)
 progress "load"
 
-# Extract, read the constraints on the extracted wires and report both modes
-extract $build/5_3_eco.spef
+# Read the constraints on the extracted wires and report both modes
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-progress "extraction after"
+progress "parasitics"
 report_eco after
 report_shift after $build/5_3_eco.odb $build/5_3_eco.spef
 progress "report after"

@@ -1,5 +1,8 @@
-# Post-route hold repair: route
+# Post-route hold repair: whole route (not part of the build)
 
+# The hold repair stage's route of run 25, which runs as flow/eco_hold_route.tcl
+# at commit d54e2d9. The build routes only the changed nets instead
+# (flow/eco_hold_route.py).
 # Every signal net is routed again from its global route, as in the ECO's
 # route (flow/eco_route.tcl), with the same layers, passes and thread count.
 # Only the changed nets have new global routes; every other net keeps the
