@@ -391,16 +391,16 @@ from a review of the revised clock plan.
      - serious
      - A hold repair stage (``make hold-eco``) after the threshold swap
        repairs hold at the slow, typical and fast corners on the extracted
-       wires, with a 4 ps margin and setup kept, and routes every net
-       again from the global routes, since a route on the kept wires
-       stopped on ``DRT-1231`` (run 25). Its report gives the hold slack
-       at every register that the port register step moved.
+       wires, with a 4 ps margin and setup kept, and routes only the nets
+       that it changed, with every other wire held as a fixed special wire
+       in a scratch design, then checks them with the router's checker on
+       the database. ``make hold-report`` gives the hold slack at every
+       register that the port register step moved.
      - run 24: sign-off hold -8.9 ps at the fast corner in both modes;
-       run 25: four hold cells, then on the flow's extraction +3.8 ps at
-       the fast corner in both modes (+25.7 ps at ``queue_count[7]``) and
-       setup +4.4 ps; sign-off ``slack`` 39 of 39 (hold +3.8 ps fast);
-       its route left one M4 spacing fault to VDD that sign-off's
-       ``routing`` fails (open)
+       run 26: four hold cells and eight nets routed; sign-off ``slack``
+       39 of 39 (hold +4.2 ps fast, setup +7.2 ps) and ``routing`` passes;
+       one new wire beside a leaf clock net adds 0.12 ps of clock slew
+       (open, keep-out at ``HEAD`` not signed off)
    * - V1
      - The revised clock plan budgeted 110 ps each for the trunk and the
        H-tree, but each buffer stage takes 30 to 40 ps at the slow corner,

@@ -25,6 +25,13 @@
 # other shape becomes an obstruction over the fault's area, on its layer,
 # in the next attempt, which routes the same nets again around it. The held
 # wires never move.
+#
+# A new wire beside a clock wire adds coupling to the clock net: on run 24's
+# layout one changed net routed 18 nm from a leaf clock net on M3 raised the
+# clock slew at that leaf's 11 register pins by 0.12 ps and the banks'
+# region skew by 0.1 ps (run 26). So the scratch design also keeps new wires
+# away from every held clock wire: an obstruction over each clock segment
+# and via on M3 to M7, widened by a keep-out.
 
 import json
 import os
@@ -49,6 +56,10 @@ work = os.path.join(build, "5_5_hold_route")
 WINDOW_MARGIN_UM = 5.0
 # Layers that the obstructions outside the windows cover
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+# Layers on which new wires keep away from clock wires, and by how much (um):
+# two M3 tracks beside the clock wire's own
+CLOCK_KEEPOUT_LAYERS = ["M3", "M4", "M5", "M6", "M7"]
+CLOCK_KEEPOUT_UM = 0.072
 # The checker's boxes: the windows, widened by this margin (um)
 CHECK_MARGIN_UM = 1.0
 # An obstruction over a fault's area is widened by this margin (um)
@@ -175,6 +186,8 @@ def scratch(folder):
     progress("patches")
 
     # Hold every wire near a window as a special net; leave out the rest
+    keepout = int(round(CLOCK_KEEPOUT_UM * block.getDbUnitsPerMicron()))
+    keepout_boxes = []
     held = 0
     dropped = 0
     held_shapes = 0
@@ -199,6 +212,10 @@ def scratch(folder):
             odb.dbNet.destroy(net)
             dropped += 1
             continue
+        if net.getSigType() == "CLOCK":
+            keepout_boxes += [(layer.getName(), box) for layer, box in rects]
+            keepout_boxes += [(layer.getName(), box) for via, _, _, box in vias
+                              for layer in (via.getBottomLayer(), via.getTopLayer())]
         swire = odb.dbSWire.create(net, "ROUTED")
         for layer, box in rects:
             odb.dbSBox.create(swire, layer, box[0], box[1], box[2], box[3], "NONE")
@@ -245,6 +262,15 @@ def scratch(folder):
             odb.dbObstruction.create(block, layer, *box)
     print("eco_hold_route: %d obstructions on each of %s" % (len(blocks), " ".join(BLOCKED_LAYERS)),
           flush=True)
+    # Keep-out around the held clock wires
+    keepout_count = 0
+    for name, box in keepout_boxes:
+        if name in CLOCK_KEEPOUT_LAYERS:
+            odb.dbObstruction.create(block, scratch_tech.findLayer(name), box[0] - keepout,
+                                     box[1] - keepout, box[2] + keepout, box[3] + keepout)
+            keepout_count += 1
+    print("eco_hold_route: %d obstructions keep new wires %.3f um from clock wires on %s"
+          % (keepout_count, CLOCK_KEEPOUT_UM, " ".join(CLOCK_KEEPOUT_LAYERS)), flush=True)
     for name, box in setup["guards"]:
         odb.dbObstruction.create(block, scratch_tech.findLayer(name), *box)
     if setup["guards"]:

@@ -80,9 +80,9 @@ Stage times
        violations after pass 7 (54,859 after pass 0, then 9,738, 7,207,
        201, 7, 1, 1 and 0)
    * - ECO extraction and report, with the port register report
-     - 9 min 51 s
+     - 13 min 48 s (by the times in its log)
    * - threshold swap
-     - 10 min 32 s (40 cells to SLVT)
+     - 6 min 35 s (40 cells to SLVT)
    * - fill, final database and GDS
      - 48 s
    * - synthesis to GDS, stages only

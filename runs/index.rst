@@ -286,9 +286,28 @@ the detailed router's count.
        (one M4 spacing fault to VDD), clock slew and the burst goal open;
        slack 39 of 39
      - 151,615 cells
+   * - 26 hold repair with the kept wires held
+     - a6044f2
+     - hold repair stage on run 24's swapped layout, routing only the
+       eight changed nets with every other wire held (``make signoff`` in
+       run 24's build folder): GDS, sign-off run, own checks
+     - sign-off +7.2
+     - 0
+     - 4 hold cells; sign-off +4.2 fast (SRAM input, estimate), +10.0
+       typical, +13.1 slow in both modes
+     - run 24's, 8 nets routed in a scratch design
+     - scratch route 0; one corner spacing fault against a held via found
+       by the router's checker on the database, mended in a second
+       attempt; sign-off OPEN: routing passes, clock slew 69.588 ps (0.12
+       ps over run 24 from one new wire beside a leaf clock net) and the
+       burst goal open; slack 39 of 39
+     - 151,615 cells
 
 Stage times
 -----------
+
+Run 26's count of ``make signoff`` stage by stage, with the hold repair
+stage, is in ``runs/26_hold_route.rst``.
 
 Wall time of each stage in run 24, the release run of the mended RTL:
 ``make signoff`` from a clean checkout, at 6 threads (``NUM_CORES``), with
@@ -324,9 +343,9 @@ route stage is its second start, after the first stopped on GRT-0228.
    * - ECO route, a whole route in a session of its own
      - 1 h 8 min 33 s, peak 47.8 GB (1 h 6 min 26 s, 47.7 GB)
    * - ECO extraction and report
-     - 9 min 51 s (12 min 1 s)
+     - 13 min 48 s (12 min 1 s, from file dates)
    * - threshold swap
-     - 10 min 32 s (5 min 1 s)
+     - 6 min 35 s (5 min 1 s, from file dates)
    * - fill, final views and GDS
      - 48 s (46 s)
    * - synthesis to GDS

@@ -17,8 +17,8 @@ of short sets beyond the 16-cycle event bound, the timestamp of a merged
 summary, and the first word after a receive reset shorter than a receive
 clock period.
 
-The picture is the routed layout of run 25, the hold repair of run 24's
-layout (commit `d54e2d9`), drawn by `make layout-picture` from its
+The picture is the routed layout of run 26, the hold repair of run 24's
+layout (commit `a6044f2`), drawn by `make layout-picture` from its
 final database. The
 eight history SRAMs (HA0 to HB3) and the four queue macros (Q0 to Q3)
 stand in the row along the bottom edge. The lane groups, the rule region,
@@ -82,82 +82,108 @@ is open on its pending row. DRC, routing, LVS, parasitics, equivalence,
 the gate-level bench and IR pass. The own checks pass except `make
 check-clocks`, which fails on core_clk insertion and skew.
 
-The table below gives run 25's figures, and run 24's for the stages
-before the hold repair, which run 25 did not run again. Run 23 (`runs/23_release.rst`),
+The table below gives run 26's figures, and run 24's for the stages
+before the hold repair, which run 26 did not run again. Run 23 (`runs/23_release.rst`),
 the release run of `f9ec805` before the RTL was mended, had setup +6.0 ps
 and hold +0.6 ps, one register clock pin over the clock slew limit and
 16 to 20 pins over the pin slew limit on one net.
 
-## Run 25, the hold repair of the mended RTL's layout
+## Run 26, the hold repair of the mended RTL's layout
 
-Run 25 (`runs/25_hold_eco.rst`) takes run 24's layout through the hold
-repair stage (`make hold-eco`, commit `d54e2d9`), then fill, GDS, the
+Run 26 (`runs/26_hold_route.rst`) takes run 24's layout through the hold
+repair stage of commit `a6044f2` (`make hold-eco`), then fill, GDS, the
 full `signoff run` and the own checks, as `make signoff` in run 24's
 build folder. The stage repairs hold at the slow, typical and fast
 corners on the extracted wires of the swapped layout (four hold cells,
-one at `u_events/queue_count[7]`) and routes every net again from the
-global routes: 0 violations after pass 5 in 1 h 5 min. Routing on the
-kept wires stopped on DRT-1231, which the run record explains.
+one at `u_events/queue_count[7]`) and routes only the eight nets that the
+repair changed, in a scratch design where every other wire near them is
+held as a fixed special wire (`flow/eco_hold_route.py`). The router's
+checker then runs over the windows on the database; one corner spacing
+fault against a held via in the first attempt became an obstruction, and
+the second attempt was clean. Every other wire, clock nets included, is
+run 24's. The stage took 14 min 6 s (repair 9 min 26 s, route 4 min
+40 s).
 
-Sign-off ended with `SIGNOFF FAIL`: 25 groups pass and `slack` passes
-39 of 39 items. Hold is now met at
-every corner in both modes (+3.8 ps at the fast corner, +8.9 ps typical,
-+11.9 ps slow), and setup at every corner (+4.4 ps at the slow corner,
-against +7.2 ps in run 24). Clock slew stays open on its pending row
-(69.6 ps at 11 register clock pins at the typical corner), and so does the
-burst goal on its own row. `routing` fails on one place that run 24 did not have:
-sign-off's router-rule check reads an M4 spacing and end-of-line
-keep-out fault between the VDD grid and one net of lane group A1
-(`u_group_a1/g_lane[2].u_decoder/_0336_`), which the stage's route left
-and sign-off's DRC deck passes. Pin slew, port skew (38.7 ps against
-44.4), DRC, LVS, parasitics, equivalence, the gate-level bench and IR
-pass, and the own checks pass except `make check-clocks`.
-**The design is not signed off.** No ECO script or patch stands apart
-from the flow's stages, which `make signoff` runs.
+Sign-off ended with `SIGNOFF OPEN`: 26 groups pass, and `clocks` and
+`goals` are open on their pending rows. Routing passes again (5 of 5
+items, 0 router violations, 1,368,583 um of wire). Hold is met at every
+corner in both modes (+4.2 ps at the fast corner, at an SRAM input and so
+an estimate; +10.0 ps typical, +13.1 ps slow), and setup at every corner
+(+7.2 ps at the slow corner, as in run 24). Pin slew, port skew (38.5 ps
+against 44.4), DRC, LVS, parasitics, equivalence, the gate-level bench
+and IR pass, and the own checks pass except `make check-clocks`, whose
+figures are run 24's but for the banks' region skew (49.2 ps against
+49.1). **The design is not signed off.**
 
-The stage adds about 1 h 27 min to `make signoff` (repair 8 min, route
-1 h 6 min, extraction and report 13 min), so a whole run from a clean
-checkout is estimated at 6 h 19 min (run 24's 4 h 51 min plus these),
-over the 5-hour aim. No whole run with the stage has been made.
+Two figures end worse than in run 24, both from one new wire: the hold
+cell's net `u_events/_00130_` runs 18 nm beside the leaf clock net
+`clk_level_531_out` on M3, and its coupling raises the clock slew at that
+leaf's 11 register pins from 69.466 to 69.588 ps and the banks' region
+skew by 0.1 ps. The stage at `HEAD` keeps new wires at least 0.072 um
+from clock wires on M3 to M7; on run 24's layout its
+route reads 69.468 ps at that pin with the flow's own extraction and
+timer, which read run 24's and run 26's sign-off figures to the three
+decimals that sign-off prints. That stage has not been through
+sign-off.
+
+`make signoff` took 5 h 14 min counted stage by stage (below), over the
+5-hour aim: 3 h 6 min of stages and 2 h 8 min of sign-off, against
+1 h 47 min of sign-off in run 24. The ECO stage now only extracts after
+its route (85 s, against 13 min 48 s with the reports, which are
+`make eco-report`), and the hold stage routes eight nets in 4 min 40 s
+instead of every net in 1 h 5 min (run 25). The whole route of run 25's
+stage stays in `flow/retired/eco_hold_route_whole.tcl`, outside the build;
+it runs at commit `d54e2d9`, where it was `flow/eco_hold_route.tcl`.
+
+| Stage | Wall time | Run |
+|---|---|---|
+| synthesis to the route stage's pass 0 | 1 h 16 min 34 s | 24 |
+| ECO repair, route | 17 min 43 s, 1 h 8 min 33 s | 24 |
+| ECO extraction | 1 min 25 s | 26, on run 24's ECO database |
+| threshold swap | 6 min 35 s | 24 |
+| hold repair, hold route | 9 min 26 s, 4 min 40 s | 26 |
+| fill, final views, GDS | 59 s | 26 |
+| full sign-off run (14 cores) | 2 h 8 min 25 s | 26 |
+| `make signoff` to the verdict | 5 h 14 min 20 s | |
 
 ## Targets and results
 
-The figures come from run 25, the hold repair of the mended RTL's layout
-(commit `d54e2d9`), and from run 24 (commit `2dd3e4d`) where a row says
+The figures come from run 26, the hold repair of the mended RTL's layout
+(commit `a6044f2`), and from run 24 (commit `2dd3e4d`) where a row says
 so. SRAM
 timing and power rest on the typical-only SRAM models and are estimates.
 Rows marked bench come from the testbench runs of that sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 | met: +4.4 ps (no failing endpoint at any corner in either mode) | sign-off, run 25 |
-| Hold, func and shift, three corners | >= 0 | met: +3.8 ps fast, +8.9 ps typical, +11.9 ps slow in both modes | sign-off, run 25 |
-| Setup and removal, shift | >= 0 | met (setup +253.1 ps at the slow corner) | sign-off, run 25 |
+| Setup, func, slow corner | WNS >= 0 | met: +7.2 ps (no failing endpoint at any corner in either mode) | sign-off, run 26 |
+| Hold, func and shift, three corners | >= 0 | met: +4.2 ps fast (at an SRAM input, an estimate), +10.0 ps typical, +13.1 ps slow in both modes | sign-off, run 26 |
+| Setup and removal, shift | >= 0 | met (setup +257.4 ps at the slow corner) | sign-off, run 26 |
 | Lane-words per core cycle | 16 | 16 | bench, saturation run |
 | Overflow words at line rate | 0 | 0 | bench, workload and saturation runs |
 | Event latency, evt_ready high | <= 16 cycles | 13 worst over all runs | bench |
 | Event latency, bursts of short sets | <= 16 cycles, every set | fails: 117 of the burst test's 1,152 sets are dropped at their rule lane with no check and no event (figure 65535, pending), because a rule lane takes one set a four-cycle window and short sets at line rate outrun it; 16 cycles for every set presented | bench, `burst` |
-| core_clk insertion delay | 350 ps | 421.6 ps largest, 382.0 ps mean at the slow corner (fails, pending; 310.1 and 271.4 ps at the fast corner) | `make check-clocks`, run 25 |
-| core_clk skew | 80 ps | 89.4 ps at the slow corner (fails, pending; 71.1 ps at the fast corner) | `make check-clocks`, run 25 |
-| Receive clocks insertion, skew | 350 ps, 80 ps | 186.1 and 211.7 ps largest, 28.6 and 49.4 ps | `make check-clocks`, run 25 |
-| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 25 |
-| SLVT cells | <= 35% | 19.8% | `make check-clocks`, run 25 |
-| Port skew | 5% of the period from the mean arrival | met: core_clk 38.7 ps against 44.4 at the slow corner | sign-off, run 25 |
-| Clock slew | 60 ps | 69.6 ps at 11 of 30,141 register clock pins at the typical corner, worst `u_bank_b1/clock_open`, a register that the ECO's port register step moved to another leaf (fails, pending) | sign-off, run 25 |
-| Pin slew | 320 ps | met at every corner in both modes | sign-off, run 25 |
-| Capacitance, port buffers | Liberty limits, every port | pass | sign-off, run 25 |
-| Global route overflow | 0 | 0 (1,634,867 um; run 25 kept these global routes and added 8 nets') | run 24 |
-| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | hold stage's whole route: 0 after pass 5 in 1 h 5 min, peak 47.8 GB (fails; the ECO's whole route of run 24 also 47.8 GB); `make signoff` with the hold stage estimated at 6 h 19 min (fails): run 24's 4 h 51 min of stages and sign-off plus run 25's 1 h 27 min for the stage, not measured in one run | runs 24 and 25 |
-| DRC | clean | pass | sign-off, run 25 |
-| Routing | no opens, shorts or rule violations | fails: one M4 spacing and end-of-line keep-out fault between VDD and `u_group_a1/g_lane[2].u_decoder/_0336_` at (132.303, 164.445) um; 0 of 153,548 nets open, 0 shorts, 1,368,473 um of wire | sign-off, run 25 |
-| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 25 |
-| Equivalence | pass | pass (6 of 6) | sign-off, run 25 |
-| Gate-level bench | pass | 24 of 24 | sign-off, run 25 |
-| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass; each broken copy fails | own checks, run 25 |
-| Line and branch coverage | >= 90% | 99.28% of lines, 98.41% of branches | sign-off, run 25 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 25 |
+| core_clk insertion delay | 350 ps | 423.6 ps largest, 383.1 ps mean at the slow corner (fails, pending; 310.8 and 272.3 ps at the fast corner) | `make check-clocks`, run 26 |
+| core_clk skew | 80 ps | 90.1 ps at the slow corner (fails, pending; 70.8 ps at the fast corner) | `make check-clocks`, run 26 |
+| Receive clocks insertion, skew | 350 ps, 80 ps | 185.0 and 213.1 ps largest, 27.5 and 50.6 ps | `make check-clocks`, run 26 |
+| core_clk flops behind a clock gate | >= 90% | 97.9% | `make check-clocks`, run 26 |
+| SLVT cells | <= 35% | 19.8% | `make check-clocks`, run 26 |
+| Port skew | 5% of the period from the mean arrival | met: core_clk 38.5 ps against 44.4 at the slow corner | sign-off, run 26 |
+| Clock slew | 60 ps | 69.588 ps at 11 of 30,141 register clock pins at the typical corner (69.466 ps in run 24), worst `u_bank_b1/clock_open`, a register that the ECO's port register step moved to another leaf; the 0.12 ps over run 24 come from one new wire beside that leaf's clock net (fails, pending) | sign-off, run 26 |
+| Pin slew | 320 ps | met at every corner in both modes | sign-off, run 26 |
+| Capacitance, port buffers | Liberty limits, every port | pass | sign-off, run 26 |
+| Global route overflow | 0 | 0 (1,634,867 um) | run 24 |
+| Detailed route | 0 violations, router memory <= 38 GB, `make signoff` < 5 h | 0 violations; peak 47.8 GB in the route stage and the ECO's whole route (fails; the hold route 4.3 GB); `make signoff` 5 h 14 min 20 s counted stage by stage, 2 h 8 min 25 s of it sign-off (fails) | runs 24 and 26 |
+| DRC | clean | pass | sign-off, run 26 |
+| Routing | no opens, shorts or rule violations | pass: 0 rule violations, 0 of 153,548 nets open, 0 shorts, 1,368,583 um of wire | sign-off, run 26 |
+| LVS and parasitics | clean | pass (7 of 7 and 3 of 3 items) | sign-off, run 26 |
+| Equivalence | pass | pass (6 of 6) | sign-off, run 26 |
+| Gate-level bench | pass | 24 of 24 | sign-off, run 26 |
+| Scan chains, reset X check, views, floorplan | pass | pass: 17 of 17 chains shift, 0 of 3 control outputs unknown, views and floorplan checks pass; each broken copy fails | own checks, run 26 |
+| Line and branch coverage | >= 90% | 99.28% of lines, 98.41% of branches | sign-off, run 26 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (two control mutants equivalent) | sign-off, run 26 |
 | Die area, aspect | 59,690 to 59,700 um2, 1.45 to 1.55 | 59,696 um2, 1.487 | fixed outline |
-| Static IR drop | <= 3% per rail | 1.43% VDD, 1.81% VSS (estimate) | sign-off, run 25 |
+| Static IR drop | <= 3% per rail | 1.43% VDD, 1.82% VSS (estimate) | sign-off, run 26 |
 
 ## What is closed and open
 
@@ -183,13 +209,14 @@ Closed:
   directed test that fails on the old RTL (`summary_merge`,
   `reset_rx_short`).
 - Setup and hold at every corner in both modes (sign-off `slack` 39 of
-  39), shift removal, pin slew, DRC, LVS, parasitics, equivalence, the
-  gate-level bench (24 of 24), capacitance, port buffers, power and IR in
-  sign-off (run 25).
+  39), shift removal, pin slew, DRC, routing, LVS, parasitics,
+  equivalence, the gate-level bench (24 of 24), capacitance, port
+  buffers, power and IR in sign-off (run 26).
 - Hold after the ECO's route: a hold repair stage on the extracted wires
-  of the swapped layout, with a whole route from the global routes, took
-  fast hold from -8.9 to +3.8 ps with four hold cells (run 25).
-- Port skew: core_clk 38.7 ps against 44.4 in run 25 (37.9 ps in run 24).
+  of the swapped layout took fast hold from -8.9 to +4.2 ps with four hold
+  cells, and routes only the eight nets that it changed, with every other
+  wire held, in 4 min 40 s (run 26).
+- Port skew: core_clk 38.5 ps against 44.4 in run 26 (37.9 ps in run 24).
 - The ECO stage repairs on the extraction of the route stage's first pass
   and routes every net again in a session of its own: 0 violations after
   pass 7 in 1 h 9 min (run 24). Its far-load buffers took pin slew from
@@ -207,32 +234,32 @@ Open:
   the 16-cycle bound is missed for them (figure 65535, pending). A rule
   lane takes one set a four-cycle window, and short sets at line rate
   outrun it. Every set presented comes out within 16 cycles.
-- Routing: sign-off's router-rule check fails on one M4 spacing and
-  end-of-line keep-out fault between the VDD grid and
-  `u_group_a1/g_lane[2].u_decoder/_0336_`, which the hold stage's route
-  left (run 25; run 24's route passed). The router counted no violation,
-  and sign-off's DRC deck passes. Not mended: routing that net again on
-  the routed database meets the DRT-1231 stops of a route on kept wires.
-- `make signoff` with the hold stage is estimated at 6 h 19 min, over the
-  5-hour aim, since the stage routes every net a second time (1 h 5 min).
+- `make signoff` takes 5 h 14 min counted stage by stage (run 26), over
+  the 5-hour aim: the stages take 3 h 6 min and the sign-off run took
+  2 h 8 min (1 h 47 min in run 24, 2 h 7 min in run 25), most of it in
+  the routing and clock groups, whose last jobs ran one at a time.
 - Clock slew: 11 register clock pins over 60 ps at the typical corner in
-  run 25 (69.6 ps at `u_bank_b1/clock_open`), on registers that the ECO's
-  port register step moved to other clock nets (13 in run 24, 3 in run
-  23). The step checks a move's arrival but not the clock pin's slew or
-  the added load of the leaf net. It is in signoff/pending.
+  run 26 (69.588 ps at `u_bank_b1/clock_open`, 69.466 ps in run 24), on
+  registers that the ECO's port register step moved to other clock nets
+  (13 in run 24, 3 in run 23). The step checks a move's arrival but not
+  the clock pin's slew or the added load of the leaf net. The 0.12 ps
+  over run 24 come from the hold stage's new wire beside the leaf clock
+  net; the clock keep-out of the stage at `HEAD` has not been signed off.
+  It is in signoff/pending.
 - The core clock misses its insertion and skew limits on the routed
-  layout (421.6 ps largest, 382.0 ps mean, and 89.4 ps, against 350 and
-  80, in run 25; 423.6, 383.1 and 90.1 ps in run 24). Four tree
+  layout (423.6 ps largest, 383.1 ps mean, and 90.1 ps, against 350 and
+  80, in runs 24 and 26). Four tree
   structures were tried (runs 07, 11, 13); eight buffer stages of 30 to
   40 ps each and two gate levels stand on every path. All seven regions
-  spread more than the plan's 40 ps (the banks 49.7 ps in run 25). On the flow's
+  spread more than the plan's 40 ps (the banks 49.2 ps in run 26, 49.1 ps
+  in run 24, to lane group B0's 85.7 ps). On the flow's
   extraction of run 23, eleven regional gate clones of lane group B0 and
   the rule region read 167 to 185 ps of slew at their clock pins: one
   H-tree leaf buffer drives them from 25 um away. Sign-off judges clock
   slew at register clock pins only, so it does not see this; it is the
   next lever on the insertion delay and the skew of those regions.
 - The router's peak memory is 47.8 GB against the 38 GB aim, in the route
-  stage, the ECO's whole route and the hold stage's (runs 21, 23 to 25), and the
+  stage and the ECO's whole route (runs 21, 23 and 24), and the
   machine swaps 8 to 13 GB during both. Neither fewer malloc arenas nor the jemalloc
   allocator lowered it (run 20), nor 8 threads in place of 12 (47.7 GB,
   and 24 min slower with swapping, run 22): the router holds about 41 GB
@@ -257,9 +284,11 @@ Open:
 | `make place` | the project's own stages from floorplan to timing repair |
 | `make cts`, `make hold` | the clock trunk, leaf trees and balancing with setup repair, then hold repair |
 | `make grt`, `make route` | global route with repair, then the detailed router's first pass, whose wires feed the ECO's extraction (`FIRST_ROUTE_END_ITER`) |
-| `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes to no violation (up to pass `DRT_END_ITER`), its extraction and the report of both modes |
+| `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes to no violation (up to pass `DRT_END_ITER`), and its extraction |
+| `make eco-report` | both modes on the ECO's extraction, and the port register clocks after its route (not needed by the layout) |
 | `make swap` | LVT to SLVT swaps on the failing setup paths of the routed ECO database, with the wires kept |
-| `make hold-eco` | hold repair at the slow, typical and fast corners on the extracted wires of the swapped layout, then a whole route from the global routes, in which only the changed nets' are new, and its extraction and the report of both modes |
+| `make hold-eco` | hold repair at the slow, typical and fast corners on the extracted wires of the swapped layout, then a route of the changed nets alone with every other wire held (`flow/eco_hold_route.py`), checked by the router's checker over their windows |
+| `make hold-report` | extraction after the hold repair and the report of both modes at three corners, with the hold slack at each register that the port register step moved (not needed by the layout) |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region at the slow and fast corners, the built tree against the plan, gated and SLVT shares, utilization |
 | `make views`, `make check-views` | LEF abstract, Liberty models and SPEF per corner, netlist and mode SDCs, and their check against flat timing |
