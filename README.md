@@ -287,7 +287,7 @@ Open:
 | `make eco` | repair on the extracted routed wires in both modes, an incremental global route of the changed nets, then in a session of its own a whole detailed route from those global routes to no violation (up to pass `DRT_END_ITER`), and its extraction |
 | `make eco-report` | both modes on the ECO's extraction, and the port register clocks after its route (not needed by the layout) |
 | `make swap` | LVT to SLVT swaps on the failing setup paths of the routed ECO database, with the wires kept |
-| `make hold-eco` | hold repair at the slow, typical and fast corners on the extracted wires of the swapped layout, then a route of the changed nets alone with every other wire held (`flow/eco_hold_route.py`), checked by the router's checker over their windows |
+| `make hold-eco` | hold repair at the slow, typical and fast corners on the extracted wires of the swapped layout, then a route of the changed nets alone with every other wire held and new wires kept away from clock wires (`flow/eco_hold_route.py`), checked by the router's checker over their windows |
 | `make hold-report` | extraction after the hold repair and the report of both modes at three corners, with the hold slack at each register that the port register step moved (not needed by the layout) |
 | `make final`, `make gds` | fill, final database, DEF and netlist, then the GDS streamed with KLayout |
 | `make check-clocks` | insertion, skew per clock and region at the slow and fast corners, the built tree against the plan, gated and SLVT shares, utilization |
